@@ -1,5 +1,7 @@
 """Short-code I and Q sequences of the pilot, 32,768 chips with the inserted zero."""
 
+import functools
+
 PERIOD = 32768
 MSEQ_PERIOD = 32767
 DEGREE = 15
@@ -69,16 +71,31 @@ def step(delays, state):
 
 def mseq_matrix_power(delays, power):
     """Columns of A^power over GF(2), where A moves an m-sequence window one chip on."""
+    return list(_matrix_power(tuple(delays), power))
+
+
+def _step_matrix(delays):
     columns = []
     for j in range(DEGREE):
         state = 1 << j
-        for _ in range(power):
-            value = 0
-            for d in delays:
-                value ^= (state >> (DEGREE - d)) & 1
-            state = (state >> 1) | (value << (DEGREE - 1))
-        columns.append(state)
-    return columns
+        value = 0
+        for d in delays:
+            value ^= (state >> (DEGREE - d)) & 1
+        columns.append((state >> 1) | (value << (DEGREE - 1)))
+    return tuple(columns)
+
+
+@functools.lru_cache(maxsize=None)
+def _matrix_power(delays, power):
+    # powers of A commute, so square and multiply may take the products in any order
+    result = tuple(1 << j for j in range(DEGREE))
+    base = _step_matrix(delays)
+    while power:
+        if power & 1:
+            result = tuple(apply_columns(base, column) for column in result)
+        base = tuple(apply_columns(base, column) for column in base)
+        power >>= 1
+    return result
 
 
 def apply_columns(columns, state):

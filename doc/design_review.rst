@@ -1,0 +1,167 @@
+========================
+Attock-PIC design review
+========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the
+plan. They worked concrete cases through it and reported the faults they could show, each with
+its failing case. A second review of the plan added DR-13 to DR-16. Every fix below is part of
+the specification and the interface document. Bench runs are named by their ``test=`` argument
+(case files in ``tests/cases``), and model tests by their file in ``model/tests``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 33 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-01
+     - high
+     - With four lanes an 8-path window leaves paths 0 to 3 in the sum buffer. A following
+       3-path window has one pass that is both first and last, reads that stale sum and
+       subtracts it. After power-up it reads uninitialized memory and sends X.
+     - The first pass never reads and takes the stored sum as zero. A one-pass window sends
+       sat(x - L), a window with no path sat(x), with -128 sent as -127.
+     - tb run test=paths (0, 1 and ``LANES`` paths after longer windows, -128 samples),
+       tb run test=resets (one-pass window after a reset in the last pass), model tests
+       test_window.py and test_block.py, four-state simulation of the first window after
+       reset (planned)
+   * - DR-02
+     - high
+     - ``m_axis_tready`` falls for one cycle in the last pass. The registers hold through their
+       gates but the macros are still read, so a pin register takes word n+1 in the slot of n.
+     - Every macro's memory and read enables are qualified by ``advance``. A macro that is not
+       read keeps its read data.
+     - tb run test=stalls (single-cycle stalls at every pipeline phase of the last pass)
+   * - DR-03
+     - high
+     - At a pass boundary lane 0 moves from path 0 to path 4 while samples 2,045 to 2,047 of
+       path 0 are still in its pipeline, so they take path 4's estimate. With 5 paths, lanes 1
+       to 3 switch off early.
+     - A path's parameters enter its lane with sample 0 and travel down the pipeline with the
+       data.
+     - tb runs test=paths and test=boundaries (12-path and 5-path windows, pass boundaries
+       compared)
+   * - DR-04
+     - high
+     - Finger symbols keep arriving during a 53 us window. A symbol for path 9 at cycle 3,000
+       changes the window's third pass but one for path 1 does not, so the output depends on
+       symbol timing and back-pressure.
+     - ``win_start`` copies the 12 estimates into the window's set. Symbols accepted on the
+       strobe's edge or later count for the next window.
+     - tb run test=fingers (traffic for every path during windows, a symbol on either side of
+       ``win_start``)
+   * - DR-05
+     - high
+     - The write of sample 511 reaches the first sum macro three cycles after the read side has
+       moved on. With port enables taken from the read index, samples 509 to 511, 1,021 to
+       1,023, 1,533 to 1,535 and 2,045 to 2,047 are never written.
+     - The read and write sides of a port are enabled from the index that travels with their
+       own data. A port is active for 512 cycles plus its read-to-write latency.
+     - tb run test=boundaries (every quarter and pass boundary, with back-pressure around them)
+   * - DR-06
+     - high
+     - After reset the root gate is closed and ``s_axis_tready`` is 0. A source that waits for
+       ready never sends the beat that would wake the block. The finger link deadlocks the
+       same way.
+     - ``s_axis_tvalid``, ``fl_valid``, ``win_start`` and the mailbox request are registered in
+       an always-on group that wakes the gate and drives the ready outputs.
+     - tb run test=wake (paced capture with gaps, lone finger words, ring accesses and
+       ``win_start`` to an idle block)
+   * - DR-07
+     - high
+     - A ring write to an idle block wakes it and sets the acknowledge. The request falls, the
+       gate closes on the next edge and the acknowledge is never cleared, so the next access
+       hangs. ``win_done`` can stay high the same way.
+     - The gate closes only after every unit has reported idle through a registered flag for
+       eight cycles. The request is synchronized once for both the wake logic and the register
+       file. The ready outputs fall with the last gated edge.
+     - tb run test=wake (back-to-back ring accesses to an idle block, ``win_done`` low after
+       every window)
+   * - DR-08
+     - high
+     - A ring reset arrives while the compute side still sees the request. The held address and
+       data clear, and the compute side writes a reset value or a mix of old and new bits to a
+       wrong register. A compute reset with the acknowledge high returns a partly cleared word.
+     - Only the request, the acknowledge and the state machines are reset. The held buses and
+       read data have no reset and load only while idle, and the compute side copies them on
+       the request edge. An access in flight is dropped and counted, never sent elsewhere.
+     - tb run test=resets (ring reset at each ``clk`` phase after a write request, compute
+       reset over the cycles after a read request, no other register changed)
+   * - DR-09
+     - medium
+     - The IIR state held y x 2^k. With y = 200 settled at k = 2, writing k = 5 reads
+       800 >> 5 = 25, eight times too small, for about 70 windows, and going back saturates.
+     - The state keeps 7 fixed fraction bits, S ← S + (((x << 7) - S) >>> k).
+     - model test test_estimator.py (k changed from 2 to 5 and back on a settled path),
+       tb run test=fingers (IIR_SHIFT changes in mid-stream)
+   * - DR-10
+     - medium
+     - Hold fixes sized from the macro's 0.85 ns hold at 8 ps slews miss by about 0.2 ns,
+       because at clock slews of 0.2 to 0.35 ns the slow corner needs 0.97 to 1.11 ns.
+     - The slew-dependent hold times are used, one delay cell is budgeted on each of the 304
+       driven macro inputs, and the clock slew at the macro pins is capped at 0.25 ns.
+     - run: hold at the slow and fast corners after clock tree synthesis, with the hold cells
+       at the macro inputs counted in the run record (planned)
+   * - DR-11
+     - low
+     - With the chip buffer read once per word, the odd sample is read a cycle early and
+       reaches the port after five edges, at the limit with no margin.
+     - The chip buffer is read in every cycle of the last pass, so every sample takes four
+       edges.
+     - own latency script: the worst sample's edges from buffer read to port, at most 5
+       (planned)
+   * - DR-12
+     - low
+     - The unit table summed to 30,050 cells, not the 29,000 that the plan stated.
+     - Corrected to about 30,500 cells with the estimate copy, plus about 300 hold cells.
+     - first synthesis: cells counted by unit (``scripts/unit_cells.py``), ``LANES`` set from
+       them
+   * - DR-13
+     - high
+     - Nothing tells the block which PN chip sample 0 of a window belongs to. The lanes can
+       only regenerate the pilots at a chip phase they know, so the regenerated sum is
+       misaligned with the samples and nothing is cancelled.
+     - ``PN_TIME`` holds the chip index T0 of sample 0 of the next window. The accepted
+       ``win_start`` copies it, and ``pn_seek`` adds it to each path's offset and delay.
+     - tb run test=edges (the same samples at PN_TIME 123, 124 and 32,767), tb run test=paths
+       (PN wrap), model tests test_window.py (start window and lane schedule)
+   * - DR-14
+     - high
+     - Beats that arrive between the end of capture and ``win_start`` are written over the
+       stored window, or start a new window that the next ``win_start`` takes half-written.
+     - ``s_axis_tready`` falls on the edge that accepts the 2,048th beat and stays low until
+       ``win_done``.
+     - tb run test=edges (next window offered while one is stored and processed,
+       ``win_start`` in the cycle of the last beat), model test test_block.py
+   * - DR-15
+     - high
+     - A compute reset during capture sets the write position to 0 while the source goes on.
+       The rest of the window is taken as the start of the next one, and every later window is
+       shifted by the same number of samples.
+     - ``tlast`` always ends a window and returns the position to 0. A window that ends early
+       or runs past 2,048 beats is discarded and counted in ``BAD_WINDOWS``.
+     - tb run test=resets (compute reset in mid-capture), tb run test=edges (short and long
+       windows), model test test_block.py
+   * - DR-16
+     - medium
+     - A ring reset in mid-frame at one node cuts the frame for the nodes after it, and the
+       reset node starts parsing in the middle of the next bytes. A partial frame could then
+       execute an access with a wrong address or data, and a node could take a data byte as a
+       HOP byte.
+     - The frame bit is high for the whole frame. A frame shorter than 8 bytes executes nothing
+       that it has not completed, and its HOP byte is still updated. After a ring reset the
+       node neither parses nor forwards until it has seen the frame bit low.
+     - tb run test=resets (ring reset while a frame's COMMAND byte is in, a frame in the first
+       ring cycle after the release), tb run test=edges (frames of 3, 6, 9 and 11 bytes),
+       model test test_block.py
+
+Two further cases were raised and need no change. With the full 2.7 ns of insertion charged to
+the launch clock an output port keeps only about 2 ns. Port budgets count from the mean clock
+arrival at the registers, so the insertion is not charged, and the port registers must be
+clocked within 300 ps of that mean, which the sign-off clock check holds. A fifth lane adds
+about 5,000 cells and gains nothing at 12 paths, but it saves a pass for windows of 5, 9 and
+10 paths and the requirements allow 3 to 5 lanes, so ``LANES`` is still set from the first
+synthesis.

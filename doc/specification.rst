@@ -1,0 +1,642 @@
+=========================
+Attock-PIC specification
+=========================
+
+Attock-PIC is the forward-link pilot interference canceller of a cdma2000 handset baseband. The
+searcher misses weak neighbour pilots that sit behind the serving pilot and the strong
+neighbours, so we take a window of received samples, regenerate the strong pilots from the
+paths that the finger bank is tracking, and subtract them before the searcher reads the window.
+
+The block is a hard macro in IHP SG13G2, clocked at 117.96 MHz (96 times the chip rate of
+1.2288 Mcps). Four instances are abutted in a row, one per receive chain (two antennas, two
+carriers), and the register ring runs through all four. The signed-off level is
+``attock_pic``. The row ``attock_row`` is built from the hand-off views and has no cells of its
+own. Ports, the register map, the ring frame and the outcome of every request that can meet
+another are given in the Attock-PIC interface document.
+
+Function
+========
+
+A window is 2,048 samples of 8-bit I and Q at two samples per chip, so it spans 1,024 chips
+(833 us of air time). The block works on one window at a time:
+
+#. Capture. The sample source streams the window on ``s_axis``, one sample a beat, with
+   ``tlast`` on the 2,048th. The samples go into the chip buffer.
+#. Start. ``win_start`` copies the path table, the PN time and the 12 channel estimates into
+   the window's own set. Everything written or received from then on belongs to the next
+   window.
+#. Passes. The enabled paths are taken ``LANES`` at a time. Each pass regenerates one group of
+   paths for all 2,048 samples and adds them into the sum buffer.
+#. Output. The last pass subtracts the total from the captured samples and streams the
+   cancelled window on ``m_axis``. ``win_done`` follows the last beat, and capture of the next
+   window can begin.
+
+The path table (12 entries of PN offset, delay and enable), the PN time of the window and the
+filter shift are written over the register ring. The channel estimates are filtered from the
+despread pilot symbols that the finger bank sends on the finger link.
+
+Units
+-----
+
+================  ======================  =============================================================
+instance          module                  job
+================  ======================  =============================================================
+``u_clock``       ``clock_control``       root clock gate, wake logic, reset synchronizers
+``u_ring``        ``ring_node``           ring clock domain: frame parsing, hop count, forwarding,
+                                          ring side of the mailbox, ``RING_STATUS``
+``u_regs``        ``register_file``       compute side of the mailbox, registers, shadow and active
+                                          path tables
+``u_estimate``    ``channel_estimator``   finger link, IIR filter for 12 paths, the window's estimates
+``u_capture``     ``chip_buffer``         sample input, word packing, single-port macros ``u_ram0``,
+                                          ``u_ram1``
+``u_seek``        ``pn_seek``             jump-ahead of the short-code generators to a lane's first chip
+``u_lane[l]``     ``regen_lane``          short-code generators, 8-phase shaping, complex multiply
+``u_lane_sum``    ``lane_sum``            exact sum of the lane products, one rounding to 16 bits
+``u_sum[0..3]``   ``sum_port``            one two-port macro ``u_ram`` each: read, saturating add,
+                                          write back
+``u_cancel``      ``cancel_output``       subtraction, symmetric saturation, output queue
+``u_pass``        ``pass_control``        window and pass sequencing, lane loading, stall control
+================  ======================  =============================================================
+
+``LANES`` (``attock_pkg``) is 3 to 5 and planned at 4. It is set at the first synthesis to
+come nearest the estimate of 31,000 cells.
+
+Window operation
+================
+
+Capture
+-------
+
+Sample n of a window arrives as beat n (``tdata[7:0]`` I, ``tdata[15:8]`` Q, two's complement).
+Two samples share a 32-bit word of the chip buffer, word m holding sample 2m in bits [15:0] and
+sample 2m+1 in bits [31:16]. Samples 0 to 1,023 go to ``u_ram0`` and 1,024 to 2,047 to
+``u_ram1``.
+
+``tlast`` always ends a window and returns the write position to sample 0. When the 2,048th
+beat carries it, the window is stored and ``s_axis_tready`` falls on the edge that accepts that
+beat, so no beat of the next window can slip in before the stored one has been processed. A
+window that is too short or too long is discarded and counted (the interface document gives
+the rules).
+
+Start and window set
+--------------------
+
+``win_start`` is a one-cycle strobe. It is accepted only while a window is stored and none is
+being processed, otherwise it is ignored and counted in ``ERRORS.IGNORED_STARTS``. On the
+accepted strobe the block copies:
+
+* the shadow path table (``PATH0`` to ``PATH11``) into the active table,
+* ``PN_TIME`` into the window's T0,
+* the 12 current channel estimates into the window's estimate set,
+
+and sets ``STATUS.BUSY``. Every pass of the window uses this set. Ring writes and finger
+symbols accepted in the strobe's cycle or later change only the next window, so the output
+does not depend on when symbols arrive or how long the searcher stalls the output.
+
+Passes and output
+-----------------
+
+The enabled paths are taken in index order, ``LANES`` at a time. Group g holds enabled paths
+g x ``LANES`` onwards, lane l takes the l-th path of the group, and a lane with no path in the
+group is disabled for that pass (its product is 0). A window runs
+
+    passes = max(1, ceil(E / LANES))
+
+passes for E enabled paths. With four lanes, paths {1, 2, 5, 7, 8, 11} run as {1, 2, 5, 7} and
+{8, 11}.
+
+A pass streams n from 0 to 2,047, one sample a cycle. Every lane produces its path's
+regenerated sample for n, ``u_lane_sum`` adds the lane products and rounds once to 16 bits, and
+the sum port that owns n adds the result to its stored sum. Bits n[10:9] select the sum port
+and n[8:0] the word.
+
+The first pass of a window never reads the sum buffer and takes the stored sum as zero, so
+nothing of an earlier window or of uninitialized memory can reach the output. The last pass
+subtracts the total from the captured sample and sends the result on ``m_axis``, with ``tlast``
+on sample 2,047. A window with one pass therefore sends sat(x - L). A window with no enabled
+path runs one pass with L = 0 and sends sat(x), in which -128 becomes -127.
+
+A path's parameters (generator windows, phase, estimate, enable) enter its lane with sample 0
+and travel down the pipeline with the data. At a pass boundary the last samples of one group
+and the first of the next are in the lanes together, and each uses its own path's values.
+
+``win_done`` pulses for one cycle after the last output beat is accepted. ``STATUS.BUSY`` and
+``STATUS.WINDOW_STORED`` clear with it, ``WINDOWS`` counts it, and capture opens again.
+
+Number formats
+==============
+
+Every operation of the datapath is exact except the one rounding of the lane sum and the
+saturations listed below. The reference model (``model/attock``) implements these formulas bit
+for bit and is the reference for every comparison.
+
+=================================  =====================================================================
+quantity                           format
+=================================  =====================================================================
+sample x, cancelled sample         8-bit signed I and Q, the output limited to -127..+127
+pilot symbol on the finger link    14-bit signed I and Q
+IIR state S                        21-bit signed, 7 fraction bits
+channel estimate e                 10-bit signed I and Q, S >>> 11
+shaping coefficient                10-bit signed, 8 phases of 12 taps
+shaped chip y                      14-bit signed I and Q (the table bounds it at ±1,084)
+lane product p                     25-bit signed I and Q, exact
+lane sum L                         16-bit signed I and Q, rounded once half-up, saturating
+stored sum S_n                     16-bit signed I and Q, LSB equal to the sample LSB, saturating
+=================================  =====================================================================
+
+Short codes
+-----------
+
+The pilot is spread by the I and Q short codes of the Physical Layer Standard for cdma2000
+Spread Spectrum Systems (section on quadrature spreading of the Forward CDMA Channel). Their
+generators follow the recursions
+
+    i(n) = i(n-15) ⊕ i(n-10) ⊕ i(n-8) ⊕ i(n-7) ⊕ i(n-6) ⊕ i(n-2)
+
+    q(n) = q(n-15) ⊕ q(n-12) ⊕ q(n-11) ⊕ q(n-10) ⊕ q(n-9) ⊕ q(n-5) ⊕ q(n-4) ⊕ q(n-3)
+
+which belong to the characteristic polynomials x^15 + x^13 + x^9 + x^8 + x^7 + x^5 + 1 and
+x^15 + x^12 + x^11 + x^10 + x^6 + x^5 + x^4 + x^3 + 1. Each is an m-sequence s(k) of period
+32,767. The standard inserts one 0 into its run of 14 zeros, which makes the period 32,768 and
+the run 15 zeros long.
+
+We index the extended sequence c(t), t = 0 to 32,767, so that chip 0 is the 1 that follows the
+run of 15 zeros. With s(0) the 1 that follows the m-sequence's run of 14 zeros,
+
+    c(t) = s(t) for t ≤ 32,752,   c(32,753) = 0,   c(t) = s(t-1) for t ≥ 32,754
+
+so chips 32,753 to 32,767 are the 15 zeros. The chip value is a(t) = +1 for c(t) = 0 and -1 for
+c(t) = 1, for I and Q alike. The first 16 chips are 1010 1001 0011 1010 for I and
+1001 1110 1011 1010 for Q.
+
+A lane's generator holds a 15-chip window W(q) with bit i equal to c(q+i). It moves one chip on
+by
+
+    W' = (W >> 1) | f(W) << 14,   f(W) = (⊕ over the recursion delays d of W[15-d]) ⊕ (W[14:1] == 0)
+
+The second term is the de Bruijn correction. It turns the window 1 followed by 14 zeros into
+the all-zero window and that one into the window whose only 1 is chip 0, so the inserted zero
+needs no counter.
+
+``u_seek`` loads a lane with W(q) for any q without stepping, by jump-ahead over GF(2). With A
+the matrix that moves an m-sequence window one chip on and k the m-sequence index of chip q,
+
+    W(q) = A^k · W_m(0),   k = q for q < 32,753,   k = q - 1 for q > 32,753
+
+and q = 32,753 gives the all-zero window. W_m(0) is the m-sequence window at index 0
+(``PN_I_BASE``, ``PN_Q_BASE``). The design raises x to the power k modulo the generator
+polynomial, three bits of k a cycle, and applies the residue to the base windows, which gives
+the same A^k. The constants and the matrices A^(2^b) are generated from the model into
+``rtl/attock_tables_pkg.sv`` (column j of a matrix at bits [15j+14:15j]). A group of four lanes
+must be loaded in at most about 40 cycles, which the first seek of a window adds to its
+length.
+
+Shaping filter
+--------------
+
+The chips are shaped with the baseband filter of the same standard (section on baseband
+filtering), whose 48 coefficients h(0) to h(47) are given at four samples a chip and are
+symmetric, h(k) = h(47-k). We need eighth-chip resolution for the path delay, so we take the
+standard's coefficients as the even points of a 96-point eighth-chip response and fill each odd
+point by four-point midpoint interpolation,
+
+    h8(2i) = h(i),   h8(2i+1) = (-h(i-1) + 9 h(i) + 9 h(i+1) - h(i+2)) / 16
+
+with h outside 0..47 taken as 0. Phase p, tap j of the table is h8(p + 8j) scaled so that the
+largest magnitude is 511 and rounded half away from zero. The peak is h8(47), between the two
+unit coefficients, at phase 7 tap 5.
+
+.. The table below is printed from model/attock/coeff.py, and a model test compares the two.
+
+=====  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+phase   tap 0   tap 1   tap 2   tap 3   tap 4   tap 5   tap 6   tap 7   tap 8   tap 9  tap 10  tap 11
+=====  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+0         -13      11      18       4      -6      47     498     -70      47     -25      41      -8
+1         -16      22       4      23     -40     130     455     -97      60     -31      45     -14
+2         -17      32     -11      42     -71     220     391    -105      63     -30      45     -18
+3         -18      40     -23      56     -95     310     310     -95      56     -23      40     -18
+4         -18      45     -30      63    -105     391     220     -71      42     -11      32     -17
+5         -14      45     -31      60     -97     455     130     -40      23       4      22     -16
+6          -8      41     -25      47     -70     498      47      -6       4      18      11     -13
+7           0      31     -13      23     -20     511     -20      23     -13      31       0      -6
+=====  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+The response is even about point 47, so phase p tap j equals phase 6-p tap 11-j for p = 0 to
+6, and phase 7 is symmetric about tap 5 except for tap 11, the last interpolated point, which
+has no partner. The largest sum of magnitudes in a row is 1,084 (phase 3), which bounds every
+shaped chip.
+
+Regeneration
+------------
+
+A path entry holds the PN offset P (9 bits, in units of 64 chips as the standard's pilot PN
+offset), the delay D (12 bits, in eighths of a chip, 0 to 4,095) and the enable. Sample n of the
+window lies at chip time T0 + n/2, where T0 is the window's copy of ``PN_TIME``. In eighths of a
+chip the path's position for sample n is
+
+    u = 8 T0 + 4n - D - 512 P   (mod 8 x 32,768)
+
+and with phase = u mod 8 and k = floor(u / 8) the shaped chips are
+
+    yI(n) = Σ_{j=0..11} COEFF[phase][j] · aI(k - j),   yQ(n) likewise with aQ
+
+Because u moves 4 eighths a sample, phase(n) = phase0 ⊕ (n[0] ? 4 : 0) with
+phase0 = (-D) mod 8, and the 12-chip window moves one chip on after every sample whose phase is
+4 to 7. The seek loads the lane with the window of the oldest tap for sample 0,
+
+    q = (T0 - 64 P + floor(-D / 8) - 11) mod 32,768
+
+and tap j is W(q) bit 11-j. For example, P = 0, D = 3 and T0 = 100 give phase0 = 5 and
+q = 88. Sample 0 uses chips 99 down to 88 at phase 5, and since its phase lies in 4 to 7 the
+window then steps, so sample 1 uses chips 100 down to 89 at phase 1 and sample 2 the same chips
+at phase 5.
+
+Lane products and sums
+----------------------
+
+With the path's window estimate (eI, eQ), each lane forms the exact complex product
+
+    pI = yI · eI - yQ · eQ,   pQ = yI · eQ + yQ · eI
+
+and a disabled lane gives 0. The lane sum adds the products of all lanes exactly and rounds
+once, half-up, to the sample LSB,
+
+    L = sat16((Σ p + 256) >>> 9)
+
+separately for I and Q, where >>> is an arithmetic shift and sat16 limits to -32,768..32,767.
+Ties go up, so a total of 256 gives 1 and a total of -256 gives 0. Each pass updates the stored
+sum as S' = sat16(S + L), with S = 0 in the first pass. The last pass forms T = sat16(S + L) and
+sends
+
+    out = clamp(x - T, -127, +127)
+
+for I and Q apart. The stored sum has the sample's LSB, so the subtraction is exact and the lane
+sum's rounding is the only one.
+
+With 10-bit estimates a lane product is at most 2 x 1,084 x 512 = 1,110,016 in magnitude, which
+contributes at most 2,168 to a lane sum. Twelve paths therefore keep T within ±26,016 plus one LSB
+of rounding a pass, and neither 16-bit saturation can be reached from the ports. Both remain in
+the design as specified, and coverage of their limit branches needs an exclusion with this
+reason.
+
+Channel estimates
+-----------------
+
+Each path and component has a 21-bit state S with 7 fraction bits, reset to 0. A finger symbol
+x for path i updates both components of path i,
+
+    S ← S + (((x << 7) - S) >>> k)
+
+with k = ``CONTROL.IIR_SHIFT`` (0 to 7). The difference needs 22 bits, and S stays inside the
+range of x << 7 and its earlier values, so it never overflows 21 bits. The estimate is
+e = S >>> 11, the top 10 bits. The state's scale does not depend on k, so changing k changes
+only the time constant. For example, a path settled on x = 3,200 at k = 2 holds S = 409,597 and
+e = 199, and after a change to k = 5 the estimate stays 199 (a state that kept y · 2^k would
+drop to 25). A symbol with path index 12 to 15 is accepted, dropped and counted.
+
+Pipeline and throughput
+=======================
+
+Pass pipeline
+-------------
+
+``advance`` is the one enable of the pass datapath. It is a register, computed a cycle ahead
+from the room in the output queue, and qualifies every register bank through its clock gate
+and every macro's memory and read enables. A macro that is not read keeps its last data on its
+outputs, so a stall never overwrites read data that a pin register has not taken yet.
+
+The last pass runs as follows, counted in ``advance`` edges from edge R, which samples the read
+addresses of both macros:
+
+=====  ====================================================================================
+edge   action
+=====  ====================================================================================
+R      chip-buffer word n >> 1 of ``u_ram(n[10])`` and sum word n[8:0] of ``u_sum[n[10:9]]``
+       are read
+R+1    both read words registered at the macro pins
+R+2    sample half selected, T = sat16(S + L) formed in the sum port (L arrives aligned)
+R+3    T and x carried to ``cancel_output`` (earlier passes write S' back on port B)
+R+4    out = clamp(x - T) in the output register, on ``m_axis_tdata``
+=====  ====================================================================================
+
+A sample is at the port four edges after its read, one inside the limit of 5 cycles from
+buffer read to port. The chip buffer is read in every cycle of the last pass, so the odd
+sample of a word takes four edges as well. Earlier passes use the same schedule without the
+chip buffer and the output. The output queue holds three samples (the output register and two
+skid entries), because ``advance`` is registered and computed a cycle ahead and up to two
+samples are still on their way when ``m_axis_tready`` falls.
+
+A pass other than the last reads word n and writes it back three edges later, so a macro sees
+a read and a write at different addresses in the same cycle, which the two-port macro allows.
+The read side and the write side of a sum port are enabled separately from the index that
+travels with their own data. Near a quarter boundary one macro is still writing while the next
+one reads, and a port is active for 512 cycles plus its read-to-write latency.
+
+Throughput
+----------
+
+Passes run back to back, because the next pass reads the first quarter while the previous one
+writes the last, and ``u_seek`` loads the next group during the current pass. A window takes
+
+    cycles = 2,048 x passes + (first seek + pipeline fill + drain)
+
+from the accepted ``win_start`` to ``win_done``. We budget the overhead at 60 cycles (about 40
+for the first seek and the rest for the lane, lane-sum and output pipelines), so a window must
+take at most 2,070 cycles per pass. Twelve paths with four lanes give 3 passes and at most 6,204
+cycles, or 52.6 us, against 833 us of samples in the window. Windows of 5, 9 and 10 paths would
+save a pass with a fifth lane. The testbench's sustained workload reports the cycles per pass.
+
+Memories
+========
+
+===================================  =========================  ==========  ====================================
+macro                                instances                  use         organisation
+===================================  =========================  ==========  ====================================
+RM_IHPSG13_1P_512x32_c2_bm_bist      ``u_capture.u_ram0``,      chip        word m holds samples 2m (bits 15:0)
+                                     ``u_capture.u_ram1``       buffer      and 2m+1 (bits 31:16)
+RM_IHPSG13_2P_512x32_c2_bm_bist      ``u_sum[0..3].u_ram``      sum buffer  word holds {Q, I} of one sample,
+                                                                            port A reads, port B writes
+===================================  =========================  ==========  ====================================
+
+The macros sit behind the wrappers ``sram_1p_512x32`` and ``sram_2p_512x32`` (macro instance
+``u_macro``). Bit masks are tied to all ones, BIST inputs are tied inactive, and A_DLY and
+B_DLY are tied high.
+
+Read timing
+-----------
+
+At the slow corner the single-port macro gives read data 6.4 ns and the two-port macro 6.6 ns
+after its clock. From the 8.477 ns period we take 0.25 ns of setup uncertainty and 5% derate on
+the read (0.33 ns), which leaves about 1.3 ns for the wire, the capture register's setup and
+skew. Every read data bus is therefore registered at the macro pins with no logic in between,
+and the clock tree may deliver a macro's clock up to 0.3 ns ahead of its pin registers.
+
+Hold budget
+-----------
+
+The macros' hold times are large at the slow corner, 0.97 to 1.11 ns on address and control and
+1.04 to 1.07 ns on data at clock slews of 0.2 to 0.35 ns (0.4 to 0.5 ns at the fast corner). A
+register next to the pins launches in about 0.3 ns, so we budget one delay cell
+(sg13g2_dlygate4sd3_1, about 0.7 ns at the slow corner) on every driven macro input and keep the
+clock slew at the macro pins under 0.25 ns. With the early macro clock this gives about 1.3 ns
+against 1.16 ns of hold and uncertainty. The driven inputs are:
+
+===================  ==========================================  =====  =====
+macros               driven inputs                               each   total
+===================  ==========================================  =====  =====
+single-port, 2       9 address, 32 data, MEN, WEN, REN           44     88
+two-port, 4          port A: 9 address, MEN, REN                 54     216
+                     port B: 9 address, 32 data, MEN, WEN
+all                                                                     304
+===================  ==========================================  =====  =====
+
+The 304 delay cells are part of the 31,000-cell estimate. During scan shift ``advance`` is held
+low, so every memory enable is low and the macros keep their contents.
+
+Clocks, resets and modes
+========================
+
+===================  =====================  ==============  ===============================================
+clock                source                 period          domain
+===================  =====================  ==============  ===============================================
+``clk``              port ``clk``           8.477 ns        everything but the ring node, through the root
+                                                            gate (``gclk``) except the always-on group
+``ring_clk``         port ``ring_in_clk``   40 ns           ``u_ring``
+``ring_out_clk``     port ``ring_out_clk``  40 ns           ``ring_in_clk`` passed through, divide by 1
+===================  =====================  ==============  ===============================================
+
+The two clocks are asynchronous. Ring data is captured on the rising edge of ``ring_in_clk``
+and launched on the falling edge, so the next node sees it half a period from its capture edge
+however the clock is buffered. The crossing between the domains is the register mailbox (see
+the interface document) and two synchronizers, one for the request into ``clk`` and one for the
+acknowledge into ``ring_clk``. ``ring_node`` also synchronizes the compute reset so that it
+knows when to answer for a compute domain in reset.
+
+Resets
+------
+
+Each domain has an asynchronous active-low reset with an asserting edge that acts at once and
+a release that is synchronized by two flops (``reset_sync``): ``rst_n`` for ``clk`` and
+``ring_rst_n`` for ``ring_clk``. In ``shift`` the synchronizers are bypassed and the resets come
+straight from the pins. A reset of one domain alone leaves the other running. No port accepts a
+transfer while the logic behind it is in reset: ``s_axis_tready`` and ``fl_ready`` are low
+while the compute domain is in reset, and the ring node neither parses nor forwards while the
+ring domain is. The sum buffer and the chip buffer are not cleared by a reset. The first pass
+never reads the sum buffer and a window is always captured whole before it is used, so their
+old contents never reach the output.
+
+Modes
+-----
+
+======  ===================================  ==========================================================
+mode    pins                                 behaviour
+======  ===================================  ==========================================================
+func    ``test_mode`` = 0, ``scan_en`` = 0   ``clk`` at 117.96 MHz, ``ring_in_clk`` at 25 MHz
+shift   ``test_mode`` = 1, ``scan_en`` = 1   both clocks at 25 MHz from the tester, every clock gate
+                                             transparent through its test enable, resets from the
+                                             pins, memory enables low
+======  ===================================  ==========================================================
+
+Clock gating
+------------
+
+Most of the time the handset is idle between paging slots, and the clock tree is most of the
+idle power. We therefore gate the compute clock at two levels.
+
+A root gate (``clock_gate`` around sg13g2_slgcp_1) sits next to the ``clk`` pin and is closed
+while the block is idle. An always-on group of about 40 flops on the ungated clock registers
+``win_start``, ``s_axis_tvalid`` and ``fl_valid``, synchronizes the mailbox request, and drives
+``s_axis_tready`` and ``fl_ready``. Any of these opens the gate within three cycles (we budget
+three, the design takes one), well inside the 48 cycles between samples at the real-time rate.
+The gate closes only when every gated unit has reported idle through a registered flag (no
+window, no mailbox request or acknowledge, ``win_done`` low, no estimate update, capture write
+or queued output in flight) and eight further cycles have passed. The ready outputs fall with
+the last gated edge, so no port accepts a transfer that no clocked logic can take. The gate is
+open during reset and for eight cycles after it.
+
+Below the root gate synthesis infers a gate for every register bank with an enable, so register
+banks are written under an enable (for example ``advance``) rather than rewritten every cycle.
+At least 90% of the flops must sit behind a clock gate, and the standard-cell idle power must be
+at most 15% of the power at full load. The tree is built for at most 2.7 ns of insertion and
+0.6 ns of skew at the slow corner, so that the four instances of the row match the baseband's
+tree.
+
+Scan
+----
+
+The design has full scan in eight chains, seven in the ``clk`` domain and one in the ring
+domain, with ``scan_in[7:0]`` and ``scan_out[7:0]`` on the south edge. The seven ``clk`` chains
+are balanced in length. In the ring chain the falling-edge flops (the ring output registers)
+come first, so the chain has one change of edge, from falling to rising, and shifts one bit a
+cycle without a lockup latch. The RTL declares the scan ports, and the flow replaces the flops
+and stitches the chains by placement.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle twice as wide as it is high, sized so that standard cells and macros
+fill 54% of the core. The macros cover
+
+    4 x 685.5 x 219.8 + 2 x 416.6 x 191.3 = 602,692 + 159,391 = 762,083 um²
+
+With about 540,000 um² of cells the core needs (762,083 + 540,000) / 0.54 = 2,411,000 um². A
+2:1 rectangle of that area is W x W/2 with W = sqrt(2 x 2,411,000) = 2,196 um, so the core is
+about 2,200 x 1,100 um. The outline is fixed at RTL freeze from the cell area that synthesis
+measures, by the same arithmetic.
+
+Placement
+---------
+
+::
+
+    north   SB0 (R0)    [s_axis] CB0 (R0)  [m_axis, strobes]    SB1 (R0)
+            pins v      capture  ---------  cancel_output        pins v
+                                 CB1 (MX)
+    west    sum port 0         lanes, lane_sum, pass_control,           sum port 1    east
+    ring    register_file, pn_seek (centre band)                                     ring
+    in      sum port 2                                                 sum port 3    out
+            pins ^      channel_estimator, clock root                   pins ^
+    south   SB2 (MX)    [fl_*, clk, resets, scan]                       SB3 (MX)
+
+The four sum-buffer macros (SB0 to SB3, ``u_sum[0..3].u_ram``) sit in the corners with their
+pins facing the centre band, so each sum port's registers lie along its macro's pin edge. Two
+of them side by side take 1,371 um of the 2,200 um width, which leaves 829 um in the middle of
+each long edge. The two chip-buffer macros (CB0 ``u_ram0``, CB1 ``u_ram1``, 416.6 um wide) are
+stacked at the middle of the north edge, facing each other across one pin channel that holds
+the capture and read registers, and they reach 383 um down from the north edge. The centre
+band between the corner macros is 1,100 - 2 x 219.8 = 660 um high and holds the lanes, with
+``lane_sum`` at its middle. From there the rounded sum is broadcast to the four sum ports, with
+one pipeline register on the long branches.
+
+The sample input enters on the north edge west of the stack and the cancelled output leaves
+east of it, beside ``cancel_output``. The finger link, the ``clk`` pin, the root gate and the
+channel estimator are at the south middle, so the clock trunk runs north into the centre band.
+The ring enters on the west edge and leaves on the east edge at the same heights, so
+neighbouring instances connect by abutment. ``ring_node`` sits at the west end of the band and
+its falling-edge output registers at the east end.
+
+Port counts per edge are small against the edge lengths: 40 signal pins on the north edge, 55
+on the south (34 finger link, 5 clock, reset and mode, 16 scan), and 10 on each of the west and
+east edges.
+
+Power grid and IR drop
+----------------------
+
+Signals route on Metal1 to Metal5. The grid has Metal1 rails in the rows, horizontal Metal5
+straps, which also cross the macros' vertical Metal4 supply pins, and vertical TopMetal1 straps,
+which are the block's VDD and VSS pins. The rails run parallel to the Metal5 straps, so they
+reach the grid through via stacks where a strap lies over a rail and where TopMetal1 crosses
+them. TopMetal2 stays free for the chip's routing over the row.
+
+Static IR drop is at most 2.5% of the 1.2 V supply, 30 mV, on each rail. In a hierarchy the
+drops of the levels add, so the limit is shared between them. The row adds no grid of its own,
+so the block's grid takes the whole 2.5%, measured from its TopMetal1 pins. The chip's grid down
+to those pins needs its own share on top of that.
+
+Timing budgets
+==============
+
+Port budgets
+------------
+
+Every input is registered within a few cells of its pin, and every output comes straight from a
+register. Port budgets count from the mean clock arrival at the registers, so the tree's
+insertion delay is not charged to them, and every port register must be clocked within 300 ps
+of that mean. Drivers are sg13g2_buf_4 (sg13g2_buf_8 on clocks) and loads are 20 fF.
+
+=============  ========================================================  =============  ======================
+edge           ports                                                     external       left inside
+=============  ========================================================  =============  ======================
+north          ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,    3.8 ns in      about 4.2 ns
+               ``m_axis_tready``, ``win_start``
+north          ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,    3.4 ns out     about 4.6 ns
+               ``s_axis_tready``, ``win_done``
+south          ``fl_data``, ``fl_valid``                                 4.2 ns in      about 3.9 ns
+south          ``fl_ready``                                              4.2 ns out     about 3.9 ns
+west           ``ring_in_data``, ``ring_in_frame``                       16 ns in       about 23.7 ns
+east           ``ring_out_data``, ``ring_out_frame``                     16 ns out      about 4 ns after the
+                                                                                        falling edge
+south          ``scan_in``, ``scan_out`` in ``func``                     40% of period  60% of period
+all            every port in ``shift``                                   16 ns          24 ns
+=============  ========================================================  =============  ======================
+
+The inside figures take the period less the external delay, 0.25 ns of setup uncertainty and
+the 5% derate. They leave room for one register and a buffer on each port path. The ring outputs
+are timed against ``ring_out_clk`` at the pin.
+
+Stage budget
+------------
+
+In the compute domain a register-to-register stage has 8.477 ns less 0.25 ns of uncertainty,
+about 0.5 ns of register overhead and up to 0.3 ns of skew between gated branches. With 5%
+derate that leaves a little over 7 ns, and we plan no more than about 6 ns of logic a stage at
+the slow corner, so that wire and the clock gates' insertion fit in the rest. The lanes'
+shaping sums and complex multiplies are the densest logic and are split over ``LANE_DEPTH``
+stages, the lane sum over ``LANE_SUM_DEPTH`` stages. The macro read paths have no logic at all
+(see Read timing), and port paths hold one register and a buffer.
+
+Ring delay and mailbox margin
+-----------------------------
+
+Every node forwards a frame with a fixed delay of ``RING_DELAY`` = 8 ring cycles and puts the
+answer of an access into the same frame. A read is started when the ADDRESS byte is in and its
+data leaves in bytes 3 to 6. A write is started when byte 6 is in and its status leaves in byte
+7. In both cases the answer must be in the node's answer register by the seventh ring edge
+after the edge that captured the starting byte (edge A), because the next byte enters the last
+stage on edge A+8.
+
+The worst case counts one edge lost to metastability in each synchronizer, three ``clk`` cycles
+for the root gate to wake, and the full clock insertion:
+
+==========================================================  =================  ===============
+step                                                        ``clk`` cycles     ring edge
+==========================================================  =================  ===============
+starting byte captured                                                          A
+request raised with held address, data and direction                           A+1
+request through the 2-flop synchronizer                     3
+root gate wakes                                             3
+held buses copied, access executed, acknowledge raised      2
+acknowledge high, 8 x 8.477 ns + 2.7 ns = 70.5 ns after                        before A+3
+A+1
+acknowledge through the 2-flop synchronizer                                    A+5
+answer stored for the frame                                                    A+6
+latest edge that still meets the frame                                         A+7
+==========================================================  =================  ===============
+
+The acknowledge may therefore rise as late as just before A+4 and still be stored by A+7, which
+is 120 ns after the request against the 70.5 ns needed. That leaves 49.5 ns, about five
+``clk`` cycles, and ``RING_DELAY`` = 8 holds. An answer that misses the edge is dropped and
+counted, and the node still completes the handshake.
+
+The handshake must also return to idle before the node can take its next access. The request
+falls at A+6, the compute side sees it low within three ``clk`` cycles and drops the
+acknowledge on the next, before A+7, and the ring side sees the acknowledge low at A+9 at worst.
+Accesses to one node must therefore be started at least nine ring cycles apart. Frames of eight
+bytes with one idle cycle between them meet this for a read after a read, a write after a write
+and a write after a read. A read after a write starts four cycles sooner, so the frame bit must
+stay low for at least five cycles between a write frame and a following read frame for the same
+node. The interface document gives the outcome when this is not met.
+
+Verification
+============
+
+The reference model in ``model/attock`` (Python, standard library only) implements the number
+formats, the window and pass rules, the channel estimator, the registers and the ring frame
+handling at transaction level. Its tests check the figures of this specification against
+numbers typed in from the standard: the short-code recursions, period, balance, run of zeros and
+first chips, the coefficient table's symmetry and peak, the jump-ahead against the stepped
+generator, the rounding and saturation limits, the estimator's scale under a change of shift,
+and the window and capture rules. Each test has been seen to fail on a deliberately broken
+copy of the model.
+
+The model does not follow cycles. The timing of the mailbox and the clock gate, ring accesses
+that lose their deadline, and the orders of requests that meet in one cycle are specified in
+the interface document and checked by the testbench, which generates its cases from the model
+and compares every output beat and every forwarded ring frame.
+
+The sizes, margins and budgets of the floorplan, the power grid and the timing sections are
+planning estimates from the macro and cell data at the slow corner. The figures measured on
+the layout are recorded with the runs.
