@@ -1,0 +1,52 @@
+# Tool invocations: synthesis (gatesyn), layout (laypnr) and equivalence (eqcheck)
+
+STDCELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_LIBS := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+              $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# synthesis at the slow corner, with stages and hints for the equivalence check
+$(SYNTH_NETLIST): $(FLOW)/synth.hash
+	rm -rf $(FLOW)/synth
+	mkdir -p $(FLOW)/synth $(FLOW)/logs
+	gatesyn tools/synth.tcl $(FLOW)/synth $@ constraints/func.sdc $(RTL) > $(FLOW)/logs/synth.log 2>&1 \
+	    || { tail -40 $(FLOW)/logs/synth.log; exit 1; }
+	grep -E 'FLOW-040|SEQ-011' $(FLOW)/logs/synth.log
+
+# Layout stages, each from the database of the one before. --no-guess stops a stage at a
+# constraint that names nothing or a value that the tool would have to guess.
+LAYOUT = STAGE=$(1) FLOW_DIR=$(FLOW) NETLIST=$(SYNTH_NETLIST) laypnr --no-guess -exit tools/laypnr_stage.tcl \
+    > $(FLOW)/logs/$(1).log 2>&1 || { tail -40 $(FLOW)/logs/$(1).log; exit 1; }
+
+$(FLOW)/floorplan.odb: $(FLOW)/floorplan.hash | $(SYNTH_NETLIST)
+	$(call LAYOUT,floorplan)
+	grep -E '^(outline|chip-buffer channel):' $(FLOW)/logs/floorplan.log
+
+$(FLOW)/scan_swap.odb: $(FLOW)/scan_swap.hash | $(FLOW)/floorplan.odb
+	$(call LAYOUT,scan_swap)
+	grep '^scan:' $(FLOW)/logs/scan_swap.log
+
+$(FLOW)/power_grid.odb: $(FLOW)/power_grid.hash | $(FLOW)/scan_swap.odb
+	$(call LAYOUT,power_grid)
+
+$(FLOW)/place.odb: $(FLOW)/place.hash | $(FLOW)/power_grid.odb
+	$(call LAYOUT,place)
+	grep -E '^(Design area|worst slack|tns|place:)' $(FLOW)/logs/place.log
+
+EQCHECK_LIBS = $(shell printf "'%s', " $(realpath $(STDCELL_LIB) $(MACRO_LIBS)) | sed 's/, $$//')
+
+# Equivalence of a netlist with the RTL. eqcheck refuses paths through links and inputs in its
+# own folder, so it runs in the real folder with the inputs one below. The scan outputs are taken
+# off both sides and scan_en is held low, since the RTL has no chains.
+$(FLOW)/eqcheck/%.pass: $(FLOW)/%.v tools/eqcheck.yaml tools/drop_ports.py $(SYNTH_NETLIST)
+	rm -rf $(@D)/$* $@
+	mkdir -p $(@D)/$*/in
+	gatesyn ref --top $(TOP) --lib $(STDCELL_LIB) $(addprefix --lib ,$(MACRO_LIBS)) -I rtl \
+	    --remove-port scan_out -o $(@D)/$*/in/ref.v $(RTL) > $(@D)/$*/ref.log 2>&1 \
+	    || { tail -20 $(@D)/$*/ref.log; exit 1; }
+	python3 tools/drop_ports.py $< $(@D)/$*/in/net.v scan_out
+	cp -r $(FLOW)/synth/hints $(@D)/$*/in/hints
+	sed "s|@LIBERTY_FILES@|$(EQCHECK_LIBS)|" tools/eqcheck.yaml > $(@D)/$*/job.yaml
+	cd $$(realpath $(@D)/$*) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
+	    || { tail -20 eqcheck.log; exit 1; }
+	grep Verdict $(@D)/$*/eqcheck.log
+	touch $@
