@@ -1,0 +1,46 @@
+# Power grid of attock_pic
+source [file join [file dirname [info script]] setup.tcl]
+load_stage scan_swap
+
+# supply pins of cells and macros
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -inst_pattern {.*u_macro$} -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -inst_pattern {.*u_macro$} -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -inst_pattern {.*u_macro$} -pin_pattern {^VSS!$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# Metal1 rails and vertical TopMetal1 straps, which are the block's supply pins. TopMetal2 stays
+# free for the chip above. The rails join the straps through via stacks where TopMetal1 crosses
+# them.
+define_pdn_grid -name core -voltage_domains Core -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_strap_width -pitch $topmetal1_strap_pitch \
+    -offset [expr {$topmetal1_strap_pitch / 4}]
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# The macros' supply pins run upright on Metal4 over their full height. Horizontal Metal5 straps
+# cross them and reach up to TopMetal1. The straps stay over the macros: across the core they lie
+# parallel to the rails, and the grid builder then finds rails between them that it cannot join.
+define_pdn_grid -name macros -macro -cells {RM_IHPSG13_.*} -grid_over_boundary
+add_pdn_stripe -grid macros -layer Metal5 -width $metal5_strap_width -pitch $metal5_strap_pitch \
+    -offset [expr {$metal5_strap_pitch / 4}]
+add_pdn_connect -grid macros -layers {Metal4 Metal5}
+add_pdn_connect -grid macros -layers {Metal5 TopMetal1}
+
+pdngen
+
+# every supply pin on its net and every net joined to its pins
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is on no net"
+        }
+    }
+}
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+stage_done "VDD and VSS reach every macro pin and rail"
+
+save_stage power_grid
