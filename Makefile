@@ -39,6 +39,7 @@ $(FLOW)/place.hash: $(FLOW)/power_grid.hash FORCE
 	$(call stamp,$< flow/place.tcl $(LAYOUT_COMMON))
 
 include $(TOOLS)
+include tools/checks.mk
 
 # stages
 synth: $(SYNTH_NETLIST) cells
