@@ -22,7 +22,7 @@ package attock_pkg;
   localparam int ROUND_SHIFT = 9;
 
   // pipeline depths in advance cycles, set by the lane and lane-sum designs
-  localparam int LANE_DEPTH = 6;
+  localparam int LANE_DEPTH = 3;
   localparam int LANE_SUM_DEPTH = 2;
 
   // ring
