@@ -125,8 +125,14 @@ module ring_node
     if (capture_frame && in_position == ADDRESS_BYTE) begin
       in_address <= capture_data;
     end
-    if (capture_frame && in_position >= DATA_FIRST && in_position < DATA_LAST) begin
-      in_wdata[8 * (in_position - DATA_FIRST) +: 8] <= capture_data;
+    if (capture_frame && in_position == DATA_FIRST) begin
+      in_wdata[7:0] <= capture_data;
+    end
+    if (capture_frame && in_position == DATA_FIRST + 4'd1) begin
+      in_wdata[15:8] <= capture_data;
+    end
+    if (capture_frame && in_position == DATA_FIRST + 4'd2) begin
+      in_wdata[23:16] <= capture_data;
     end
   end
 
