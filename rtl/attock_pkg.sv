@@ -1,7 +1,7 @@
 package attock_pkg;
 
   // sizing
-  localparam int LANES = 4;
+  localparam int LANES = 5;
   localparam int PATHS = 12;
   localparam int SAMPLES = 2048;
   localparam int WORDS = 512;
