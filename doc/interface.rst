@@ -198,9 +198,11 @@ A node holds one mailbox access at a time. Accesses to one node must be started 
 cycles apart (the specification derives this from the handshake). Eight-byte frames with one
 idle ring cycle between them meet the rule except for a read that follows a write to the same
 node, which needs the frame bit low for at least five ring cycles after the write frame. An
-access started sooner is not executed: it is answered with DROPPED (reads 0xDEADDEAD) and counted
-in ``RING_STATUS.DROPPED``. Accesses to ``RING_STATUS`` are answered by the node itself and need
-no spacing.
+access started sooner is executed if the previous handshake has already completed, and is
+otherwise answered with DROPPED (reads 0xDEADDEAD) and counted in ``RING_STATUS.DROPPED``. Which
+of the two happens depends on the phase of the two clocks and on whether the root clock gate was
+closed, so a master keeps the spacing, and a check accepts either outcome for an access started
+sooner. Accesses to ``RING_STATUS`` are answered by the node itself and need no spacing.
 
 Registers
 =========
