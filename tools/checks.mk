@@ -59,3 +59,21 @@ gated-flops: $(FLOW)/synth.v
 gated-flops-placed: $(FLOW)/place.v
 	python3 scripts/gated_flops.py $< $(addprefix --liberty ,$(CHECK_LIBS)) --clock clk --clock ring_in_clk \
 	    --limit $(GATED_SHARE_LIMIT)
+
+# unit benches, each built on its own and run once
+UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))
+UNIT_MODELS := tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS)
+
+.PHONY: unit-benches $(addprefix unit-,$(UNIT_BENCHES))
+
+unit-benches: $(addprefix unit-,$(UNIT_BENCHES))
+
+$(addprefix unit-,$(UNIT_BENCHES)): unit-%:
+	@mkdir -p $(CHECKS_DIR)/unit/$*
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $* -Mdir $(CHECKS_DIR)/unit/$* \
+	    -j 2 $(RTL) $(UNIT_MODELS) tb/unit/$*.sv > $(CHECKS_DIR)/unit/$*/build.log 2>&1 \
+	    || { tail -20 $(CHECKS_DIR)/unit/$*/build.log; exit 1; }
+	$(CHECKS_DIR)/unit/$*/V$* +seed=1 > $(CHECKS_DIR)/unit/$*/run.log 2>&1; status=$$?; \
+	verdict=$$(grep '^BENCH ' $(CHECKS_DIR)/unit/$*/run.log | tail -1); \
+	echo "$* $${verdict:-no verdict}"; \
+	[ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]
