@@ -12,7 +12,7 @@ CELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
              $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 TOOLS := tools/tools.mk
 
-.PHONY: all synth cells floorplan place picture eqcheck eqcheck-synth early check-floorplan signoff-quick ci clean FORCE
+.PHONY: all synth cells floorplan place picture eqcheck eqcheck-synth early check-floorplan model-tests signoff-quick ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -75,10 +75,13 @@ check-floorplan: $(FLOW)/place.odb
 	    --settings flow/setup.tcl $(addprefix --lef ,$(CELL_LEFS))
 
 # landing checks
-signoff-quick:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+model-tests:
+	cd model && python3 -m unittest discover -s tests
 
-ci: signoff-quick place eqcheck early check-floorplan
+signoff-quick:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/quick
+
+ci: model-tests unit-benches signoff-quick place eqcheck early check-floorplan
 
 clean:
 	rm -rf $(FLOW)

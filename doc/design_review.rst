@@ -26,8 +26,8 @@ the specification and the interface document. Bench runs are named by their ``te
        sat(x - L), a window with no path sat(x), with -128 sent as -127.
      - tb run test=paths (0, 1 and ``LANES`` paths after longer windows, -128 samples),
        tb run test=resets (one-pass window after a reset in the last pass), model tests
-       test_window.py and test_block.py, four-state simulation of the first window after
-       reset (planned)
+       test_window.py and test_block.py, four-state simulation of the first two windows
+       after reset (``make xcheck``, RTL and synthesized netlist)
    * - DR-02
      - high
      - ``m_axis_tready`` falls for one cycle in the last pass. The registers hold through their
@@ -111,8 +111,8 @@ the specification and the interface document. Bench runs are named by their ``te
        reaches the port after five edges, at the limit with no margin.
      - The chip buffer is read in every cycle of the last pass, so every sample takes four
        edges.
-     - own latency script: the worst sample's edges from buffer read to port, at most 5
-       (planned)
+     - own latency check (``make latency``): 4 edges for every sample of a two-pass and a
+       one-pass window, against the limit of 5
    * - DR-12
      - low
      - The unit table summed to 30,050 cells, not the 29,000 that the plan stated.

@@ -58,8 +58,10 @@ instance          module                  job
 ``u_pass``        ``pass_control``        window and pass sequencing, lane loading, stall control
 ================  ======================  =============================================================
 
-``LANES`` (``attock_pkg``) is 3 to 5 and planned at 4. It is set at the first synthesis to
-come nearest the estimate of 31,000 cells.
+``LANES`` (``attock_pkg``) may be 3 to 5. It was set at the first synthesis to come nearest
+the estimate of 31,000 cells: a lane came out at about 3,500 cells rather than the 5,000 of the
+plan, and the whole design at 20,175 cells with three lanes, 24,048 with four and 27,965 with
+five, so ``LANES`` is 5. Twelve paths still take three passes.
 
 Window operation
 ================
@@ -102,8 +104,8 @@ group is disabled for that pass (its product is 0). A window runs
 
     passes = max(1, ceil(E / LANES))
 
-passes for E enabled paths. With four lanes, paths {1, 2, 5, 7, 8, 11} run as {1, 2, 5, 7} and
-{8, 11}.
+passes for E enabled paths. With five lanes, paths {1, 2, 5, 7, 8, 11} run as {1, 2, 5, 7, 8} and
+{11}.
 
 A pass streams n from 0 to 2,047, one sample a cycle. Every lane produces its path's
 regenerated sample for n, ``u_lane_sum`` adds the lane products and rounds once to 16 bits, and
@@ -187,9 +189,9 @@ and q = 32,753 gives the all-zero window. W_m(0) is the m-sequence window at ind
 (``PN_I_BASE``, ``PN_Q_BASE``). The design raises x to the power k modulo the generator
 polynomial, three bits of k a cycle, and applies the residue to the base windows, which gives
 the same A^k. The constants and the matrices A^(2^b) are generated from the model into
-``rtl/attock_tables_pkg.sv`` (column j of a matrix at bits [15j+14:15j]). A group of four lanes
-must be loaded in at most about 40 cycles, which the first seek of a window adds to its
-length.
+``rtl/attock_tables_pkg.sv`` (column j of a matrix at bits [15j+14:15j]). The seek takes six cycles a lane plus three,
+so a group of five lanes is loaded 33 cycles after the start, which the first seek of a window
+adds to its length.
 
 Shaping filter
 --------------
@@ -342,9 +344,10 @@ writes the last, and ``u_seek`` loads the next group during the current pass. A 
 
 from the accepted ``win_start`` to ``win_done``. We budget the overhead at 60 cycles (about 40
 for the first seek and the rest for the lane, lane-sum and output pipelines), so a window must
-take at most 2,070 cycles per pass. Twelve paths with four lanes give 3 passes and at most 6,204
-cycles, or 52.6 us, against 833 us of samples in the window. Windows of 5, 9 and 10 paths would
-save a pass with a fifth lane. The testbench's sustained workload reports the cycles per pass.
+take at most 2,070 cycles per pass. Twelve paths with five lanes give 3 passes and at most 6,204
+cycles, or 52.6 us, against 833 us of samples in the window. The testbench's sustained workload
+reports the cycles per pass: 6,190 cycles for three passes (2,063 a pass), of which 46 are
+overhead.
 
 Memories
 ========
