@@ -155,8 +155,14 @@ module pn_seek
   logic signed [9:0] path_estimate_i;
   logic signed [9:0] path_estimate_q;
 
+  // A lane count below a power of two leaves lane codes with no table entry. They read path 0, so
+  // that no state of the counter, reachable or not, selects an unknown value.
+  logic lane_valid;
+
+  assign lane_valid = lane < LANE_BITS'(LANES);
+
   always_comb begin
-    path = lane_path[lane];
+    path = lane_valid ? lane_path[lane] : '0;
     offset = '0;
     delay = '0;
     path_estimate_i = '0;
@@ -197,7 +203,7 @@ module pn_seek
     if (selecting) begin
       inserted_chip <= first_chip == 15'(PN_INSERT_INDEX);
       phase <= negated_delay[2:0];
-      enable <= lane_enable[lane];
+      enable <= lane_valid && lane_enable[lane];
       target <= LANES'(1) << lane;
       lane_estimate_i <= path_estimate_i;
       lane_estimate_q <= path_estimate_q;
