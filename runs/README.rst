@@ -1,0 +1,21 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Slack is at the slow corner
+(1.08 V, 125 C) with 5% derates and 250 ps setup uncertainty, with ideal clocks until the clock
+tree is built. Cell area is the standard-cell area after the stage, macros not included, and
+utilization counts cells and macros over the core. A dash means that the run did not reach a
+stage that gives the figure.
+
+===  =======  =====  ==========  ======  ======  ====  ========  ===  ==========  =====  ==============================
+run  commit   LANES  stage       WNS     TNS     hold  overflow  DRC  cell area   util.  record
+                                 (ns)    (ns)    (ns)            um2
+===  =======  =====  ==========  ======  ======  ====  ========  ===  ==========  =====  ==============================
+01   9b930dc  3,4,5  synthesis   --      --      --    --        --   see record  --     `01-first-synthesis.rst`_
+02   9b930dc  4      placement   +0.992  0       --    --        --   not kept    57.6%  `02-trial-placement.rst`_
+03   ede65c9  5      placement   +0.786  0       --    --        --   525,182     57.8%  `03-placement-five-lanes.rst`_
+===  =======  =====  ==========  ======  ======  ====  ========  ===  ==========  =====  ==============================
+
+.. _01-first-synthesis.rst: 01-first-synthesis.rst
+.. _02-trial-placement.rst: 02-trial-placement.rst
+.. _03-placement-five-lanes.rst: 03-placement-five-lanes.rst
