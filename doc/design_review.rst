@@ -118,7 +118,7 @@ the specification and the interface document. Bench runs are named by their ``te
      - The unit table summed to 30,050 cells, not the 29,000 that the plan stated.
      - Corrected to about 30,500 cells with the estimate copy, plus about 300 hold cells.
      - first synthesis: cells counted by unit (``scripts/unit_cells.py``), ``LANES`` set from
-       them
+       them to 5 (run record 01: 27,965 cells with five lanes)
    * - DR-13
      - high
      - Nothing tells the block which PN chip sample 0 of a window belongs to. The lanes can
@@ -164,4 +164,5 @@ arrival at the registers, so the insertion is not charged, and the port register
 clocked within 300 ps of that mean, which the sign-off clock check holds. A fifth lane adds
 about 5,000 cells and gains nothing at 12 paths, but it saves a pass for windows of 5, 9 and
 10 paths and the requirements allow 3 to 5 lanes, so ``LANES`` is still set from the first
-synthesis.
+synthesis. A lane came out at about 3,900 cells there, and five lanes came nearest the
+estimate.
