@@ -14,8 +14,10 @@ run  commit   LANES  stage       WNS     TNS     hold  overflow  DRC  cell area 
 01   9b930dc  3,4,5  synthesis   --      --      --    --        --   see record  --     `01-first-synthesis.rst`_
 02   9b930dc  4      placement   +0.992  0       --    --        --   not kept    57.6%  `02-trial-placement.rst`_
 03   ede65c9  5      placement   +0.786  0       --    --        --   525,182     57.8%  `03-placement-five-lanes.rst`_
+04   39ec432  5      placement   +0.798  0       --    --        --   526,165     57.8%  `04-equivalence-five-lanes.rst`_
 ===  =======  =====  ==========  ======  ======  ====  ========  ===  ==========  =====  ==============================
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
 .. _02-trial-placement.rst: 02-trial-placement.rst
 .. _03-placement-five-lanes.rst: 03-placement-five-lanes.rst
+.. _04-equivalence-five-lanes.rst: 04-equivalence-five-lanes.rst
