@@ -20,16 +20,15 @@ The crossings keep their bounds: the compute reset synchronized into the ring do
 
 Compared with run 02:
 
-=========================  ========  ========
-figure                     run 02    run 03
-=========================  ========  ========
-``LANES``                  4         5
-die (um)                   2,089.00  2,130.92
-                           x 1,044.50  x 1,065.46
-worst setup slack (ns)     +0.992    +0.786
-worst path                 sum read  lane multiply
-utilization after place    57.6%     57.8%
-=========================  ========  ========
+===========================  =====================  =====================
+figure                       run 02                 run 03
+===========================  =====================  =====================
+``LANES``                    4                      5
+die (um)                     2,089.00 x 1,044.50    2,130.92 x 1,065.46
+worst setup slack (ns)       +0.992                 +0.786
+worst path                   sum macro read         lane complex multiply
+utilization after placement  57.6%                  57.8%
+===========================  =====================  =====================
 
 Clocks are ideal at this stage, so insertion, skew and hold are not yet judged, and the
 Metal5 straps still cover only the macros (run 02).

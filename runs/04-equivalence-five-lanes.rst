@@ -21,13 +21,12 @@ Those codes now read path 0 and disable the lane (commit 8bfc563). No reachable 
 and the bench, the seek's unit bench and the mutant check pass as before. The landing check on
 commit 39ec432 then passed every step from a clean clone in about 11 minutes.
 
-===============================  ================  ================
-figure                           ede65c9           39ec432
-===============================  ================  ================
-equivalence, placed netlist      no answer, 25 min  equal, under 1 min
-synthesized cells                27,965            28,012
-worst setup slack, placed        +0.786 ns         +0.798 ns
-die (um)                         2,130.92          2,130.44
-                                 x 1,065.46        x 1,065.22
-cell area after placement (um2)  525,182           526,165
-===============================  ================  ================
+===============================  =====================  =====================
+figure                           ede65c9                39ec432
+===============================  =====================  =====================
+equivalence, placed netlist      no answer, 25 min      equal, under 1 min
+synthesized cells                27,965                 28,012
+worst setup slack, placed        +0.786 ns              +0.798 ns
+die (um)                         2,130.92 x 1,065.46    2,130.44 x 1,065.22
+cell area after placement (um2)  525,182                526,165
+===============================  =====================  =====================
