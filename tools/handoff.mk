@@ -1,0 +1,113 @@
+# Hand-off views of attock_pic, the four-instance row and the timing comparisons (laypnr, sta)
+
+FLOW ?= build/flow
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+HANDOFF := build/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+HANDOFF_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+# Corners by the kit's Liberty names. The SRAMs' fast view is characterized at -55 C.
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+sram_corner = $(subst _m40C,_m55C,$(1))
+corner_libs = $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_$(1).lib \
+    $(HANDOFF_SRAMS)/RM_IHPSG13_1P_512x32_c2_bm_bist_$(call sram_corner,$(1)).lib \
+    $(HANDOFF_SRAMS)/RM_IHPSG13_2P_512x32_c2_bm_bist_$(call sram_corner,$(1)).lib
+
+# Capacitance of each corner's parasitics against the nominal extraction, as sign-off spreads
+# the kit's nominal rules into maximum and minimum wires. Resistance stays nominal.
+capacitance_slow_1p08V_125C := 1.12
+capacitance_typ_1p20V_25C := 1.00
+capacitance_fast_1p32V_m40C := 0.88
+
+HANDOFF_VIEWS := $(HANDOFF)/attock_pic.gds $(HANDOFF)/attock_pic.lef $(HANDOFF)/attock_pic.v \
+    $(HANDOFF)/attock_pic.sdc $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/attock_pic_$(corner).lib \
+    $(HANDOFF)/attock_pic_$(corner).spef) $(HANDOFF)/attock_row.v
+
+.PHONY: handoff row-timing check-models
+
+handoff: $(HANDOFF_VIEWS)
+	@ls -l $^
+
+# Every view is taken from one copy of the routed database, so that a layout run that ends in
+# the meantime cannot mix two layouts in the hand-off.
+$(HANDOFF_WORK)/attock_pic.odb: $(FLOW)/final.odb
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	cp $< $@
+
+HANDOFF_LAYOUT = DATABASE=$(HANDOFF_WORK)/attock_pic.odb HANDOFF_DIR=$(HANDOFF) laypnr -exit handoff/$(1).tcl \
+    > $(HANDOFF_LOGS)/$(2).log 2>&1 || { tail -30 $(HANDOFF_LOGS)/$(2).log; exit 1; }
+
+$(HANDOFF)/attock_pic.lef $(HANDOFF)/attock_pic.v $(HANDOFF_WORK)/attock_pic.def $(HANDOFF_WORK)/nominal.spef &: \
+        $(HANDOFF_WORK)/attock_pic.odb handoff/layout.tcl handoff/extract.tcl
+	$(call HANDOFF_LAYOUT,extract,extract)
+	grep -E 'RCX-0045' $(HANDOFF_LOGS)/extract.log
+
+# The GDS is the flow's, streamed from its final DEF, which must be the copied database's.
+$(HANDOFF)/attock_pic.gds: $(FLOW)/final.gds $(FLOW)/final.def $(HANDOFF_WORK)/attock_pic.def
+	grep -v '^#' $(FLOW)/final.def > $(HANDOFF_WORK)/flow.def
+	grep -v '^#' $(HANDOFF_WORK)/attock_pic.def | cmp -s - $(HANDOFF_WORK)/flow.def \
+	    || { echo "$(FLOW)/final.def is not the layout of the copied database"; exit 1; }
+	cp $< $@
+
+$(HANDOFF)/attock_pic_%.spef: $(HANDOFF_WORK)/nominal.spef handoff/scale_spef.py
+	python3 handoff/scale_spef.py $< $@ --capacitance $(capacitance_$*)
+
+# The views are written from the functional constraints without their driving cells, which
+# would otherwise be counted into every arc.
+$(HANDOFF_WORK)/views.sdc: constraints/func.sdc
+	mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
+	! grep -q '^[[:space:]]*set_driving_cell' $@
+
+# One session for each corner, with that corner's libraries alone: with several loaded, the fast
+# view would get the slow clock-to-output.
+$(HANDOFF)/attock_pic_%.lib: $(HANDOFF_WORK)/attock_pic.odb $(HANDOFF)/attock_pic_%.spef $(HANDOFF_WORK)/views.sdc \
+        handoff/layout.tcl handoff/model.tcl
+	CORNER=$* LIBERTY="$(call corner_libs,$*)" CONSTRAINTS=$(HANDOFF_WORK)/views.sdc \
+	    PARASITICS=$(HANDOFF)/attock_pic_$*.spef $(call HANDOFF_LAYOUT,model,model_$*)
+	grep '^insertion:' $(HANDOFF_LOGS)/model_$*.log
+
+$(HANDOFF_WORK)/attock_pic_%.sdc: $(HANDOFF)/attock_pic_%.lib ;
+
+$(HANDOFF)/attock_pic.sdc: $(HANDOFF_WORK)/attock_pic_slow_1p08V_125C.sdc
+	cp $< $@
+
+# four-instance row, timed on the models and on the routed netlists
+ROW_RESULTS := $(HANDOFF)/row
+
+$(HANDOFF)/attock_row.v: $(HANDOFF)/attock_pic.lef handoff/row.py
+	python3 handoff/row.py netlist $< $@
+
+ROW_TIMING = ROW_NETLIST=$(HANDOFF)/attock_row.v RESULT=$@ laypnr -exit handoff/row_timing.tcl \
+    > $(HANDOFF_LOGS)/row_$(notdir $(basename $@)).log 2>&1 || { tail -30 $(HANDOFF_LOGS)/row_$(notdir $(basename $@)).log; exit 1; }
+
+$(ROW_RESULTS)/%_model.txt: $(HANDOFF)/attock_row.v $(HANDOFF)/attock_pic_%.lib handoff/row.sdc handoff/row_timing.tcl
+	mkdir -p $(@D)
+	VIEW=model LIBERTY="$(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_$*.lib $(HANDOFF)/attock_pic_$*.lib" $(ROW_TIMING)
+
+$(ROW_RESULTS)/%_netlist.txt: $(HANDOFF)/attock_row.v $(HANDOFF)/attock_pic.v $(HANDOFF)/attock_pic_%.spef \
+        handoff/row.sdc handoff/row_timing.tcl
+	mkdir -p $(@D)
+	VIEW=netlist LIBERTY="$(call corner_libs,$*)" BLOCK_NETLIST=$(HANDOFF)/attock_pic.v \
+	    PARASITICS=$(HANDOFF)/attock_pic_$*.spef $(ROW_TIMING)
+
+row-timing: $(foreach corner,$(HANDOFF_CORNERS),$(ROW_RESULTS)/$(corner)_model.txt $(ROW_RESULTS)/$(corner)_netlist.txt)
+	python3 handoff/row.py compare $(ROW_RESULTS) $(HANDOFF_CORNERS) > $(ROW_RESULTS)/summary.txt; \
+	status=$$?; cat $(ROW_RESULTS)/summary.txt; exit $$status
+
+# port timing of each model against the routed netlist with the same corner's parasitics
+MODEL_CHECKS := $(HANDOFF)/models
+
+$(MODEL_CHECKS)/%.pass: $(HANDOFF)/attock_pic_%.lib $(HANDOFF)/attock_pic.v $(HANDOFF)/attock_pic_%.spef \
+        $(HANDOFF)/attock_pic.sdc handoff/compare_models.py handoff/port_timing.tcl
+	rm -f $@
+	mkdir -p $(@D)
+	python3 handoff/compare_models.py --corner $* --model $(HANDOFF)/attock_pic_$*.lib \
+	    --netlist $(HANDOFF)/attock_pic.v --parasitics $(HANDOFF)/attock_pic_$*.spef \
+	    --constraints $(HANDOFF)/attock_pic.sdc --work $(MODEL_CHECKS)/$* $(addprefix --liberty ,$(call corner_libs,$*))
+	touch $@
+
+check-models: $(foreach corner,$(HANDOFF_CORNERS),$(MODEL_CHECKS)/$(corner).pass)
