@@ -99,7 +99,7 @@ module attock_pic
 
   // registers and path table
   logic take_window;
-  logic path_enable [PATHS];
+  logic [PATHS-1:0] path_enable;
   logic [8:0] path_offset [PATHS];
   logic [11:0] path_delay [PATHS];
   logic [14:0] pn_time;

@@ -18,7 +18,7 @@ module pass_control
   output logic busy,
   output logic win_done,
 
-  input  logic path_enable [PATHS],
+  input  logic [PATHS-1:0] path_enable,
 
   output logic seek_start,
   output logic [3:0] lane_path [LANES],

@@ -17,7 +17,7 @@ module register_file
   output logic        mbx_ack,
   output logic [31:0] mbx_rdata,
   input  logic        take_window,
-  output logic        path_enable [PATHS],
+  output logic [PATHS-1:0] path_enable,
   output logic [8:0]  path_offset [PATHS],
   output logic [11:0] path_delay [PATHS],
   output logic [14:0] pn_time,
@@ -100,7 +100,7 @@ module register_file
   end
 
   // shadow path table and PN_TIME
-  logic        shadow_enable [PATHS];
+  logic [PATHS-1:0] shadow_enable;
   logic [8:0]  shadow_offset [PATHS];
   logic [11:0] shadow_delay [PATHS];
   logic [14:0] shadow_time;

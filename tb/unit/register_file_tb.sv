@@ -20,7 +20,7 @@ module register_file_tb;
   logic        mbx_ack;
   logic [31:0] mbx_rdata;
   logic        take_window = 1'b0;
-  logic        path_enable [PATHS];
+  logic [PATHS-1:0] path_enable;
   logic [8:0]  path_offset [PATHS];
   logic [11:0] path_delay [PATHS];
   logic [14:0] pn_time;
