@@ -5,9 +5,23 @@
 # one under --no-guess is lifted.
 check_run -allow STA-9764
 
-# Ends the stage with its summary, and with the placement check once cells have sites.
+# Both corners share one mode, and the stage's own checks name no corner, so laypnr's note that
+# such a check takes the first (slow) corner is let pass.
+check_run -allow STA-1556
+
+# The router holds neither the density rules nor the preferred via enclosure and current density
+# of the technology LEF. Density belongs to fill and is left to the kit's deck, the enclosure is a
+# preference, and the block's currents are far below the limits.
+check_run -allow DRT-9890
+
+# Ends the stage with its summary and with laypnr's own checks of what the stage has built.
 proc stage_done {summary} {
-    set checks [expr {$::env(STAGE) eq "place" ? "placement" : ""}]
+    set checks [dict get {
+        floorplan {} scan_swap {} power_grid {} place placement scan_stitch placement
+        clock_tree {placement clocked} global_route {placement clocked}
+        route {placement routed route_violations antennas}
+        final {placement clocked routed route_violations antennas}
+    } $::env(STAGE)]
     check_run -note [list $::env(STAGE) pass $summary] $checks
 }
 

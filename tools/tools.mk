@@ -32,6 +32,39 @@ $(FLOW)/place.odb: $(FLOW)/place.hash | $(FLOW)/power_grid.odb
 	$(call LAYOUT,place)
 	grep -E '^(Design area|worst slack|tns|place:)' $(FLOW)/logs/place.log
 
+$(FLOW)/scan_stitch.odb: $(FLOW)/scan_stitch.hash | $(FLOW)/place.odb
+	$(call LAYOUT,scan_stitch)
+	grep '^scan:' $(FLOW)/logs/scan_stitch.log
+
+$(FLOW)/clock_tree.odb: $(FLOW)/clock_tree.hash | $(FLOW)/scan_stitch.odb
+	$(call LAYOUT,clock_tree)
+	grep -E '^clock_tree:' $(FLOW)/logs/clock_tree.log
+
+$(FLOW)/global_route.odb: $(FLOW)/global_route.hash | $(FLOW)/clock_tree.odb
+	$(call LAYOUT,global_route)
+	grep -E '^global_route:|GRT-9010|GRT-9011' $(FLOW)/logs/global_route.log
+
+$(FLOW)/route.odb: $(FLOW)/route.hash | $(FLOW)/global_route.odb
+	$(call LAYOUT,route)
+	grep -E '^route:' $(FLOW)/logs/route.log
+
+$(FLOW)/final.odb: $(FLOW)/final.hash | $(FLOW)/route.odb
+	$(call LAYOUT,final)
+	grep -E '^final:' $(FLOW)/logs/final.log
+
+# Scan shift of a netlist with the kit's cell models, the stitched one unless another is named.
+# The memories' specify blocks stay out, as in the other netlist checks.
+SCAN_NETLIST ?= $(FLOW)/scan_stitch.v
+SCAN_LENGTHS ?= $(FLOW)/scan_lengths.mem
+
+scan-shift: $(SCAN_NETLIST) $(SCAN_LENGTHS)
+	@mkdir -p $(CHECKS_DIR)/scan
+	poppy sim -nospecify --top scan_shift_tb --seed 1 --threads 1 --build-threads 2 $(SCAN_NETLIST) \
+	    $(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v $(SRAM_MODELS) tests/scan/scan_shift_tb.sv \
+	    +lengths=$(SCAN_LENGTHS) > $(CHECKS_DIR)/scan/shift.log 2>&1; status=$$?; \
+	grep -E '^chain|SCAN SHIFT|ERROR|Error' $(CHECKS_DIR)/scan/shift.log; \
+	[ $$status -eq 0 ] && grep -q '^SCAN SHIFT PASS' $(CHECKS_DIR)/scan/shift.log
+
 EQCHECK_LIBS = $(shell printf "'%s', " $(realpath $(STDCELL_LIB) $(MACRO_LIBS)) | sed 's/, $$//')
 
 # Equivalence of a netlist with the RTL. eqcheck refuses paths through links and inputs in its
