@@ -63,6 +63,10 @@ set_output_delay -clock ring_out_clk -min 0.0 $ring_outputs
 set_max_delay 8.477 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # See above: the way back from the compute clock to the ring clock.
 set_max_delay 8.477 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# In shift the compute reset comes straight from its pin, so it reaches the ring domain's copy of
+# its synchronizer with the pin's 16 ns outside delay already spent. That one crossing is bounded
+# by the port budget plus one compute period.
+set_max_delay [expr {$budget + 8.477}] -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks ring_clk]
 # Hold between asynchronous clocks has no meaning. Setup stays bounded above.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

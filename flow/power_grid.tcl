@@ -2,13 +2,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 load_stage scan_swap
 
-# supply pins of cells and macros
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -inst_pattern {.*u_macro$} -pin_pattern {^VDD!$} -power
-add_global_connection -net VDD -inst_pattern {.*u_macro$} -pin_pattern {^VDDARRAY!$} -power
-add_global_connection -net VSS -inst_pattern {.*u_macro$} -pin_pattern {^VSS!$} -ground
-global_connect
+connect_supplies
 set_voltage_domain -name Core -power VDD -ground VSS
 
 # Metal1 rails and vertical TopMetal1 straps, which are the block's supply pins. TopMetal2 stays
@@ -31,14 +25,7 @@ add_pdn_connect -grid macros -layers {Metal5 TopMetal1}
 
 pdngen
 
-# every supply pin on its net and every net joined to its pins
-foreach inst [[ord::get_db_block] getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is on no net"
-        }
-    }
-}
+# every net joined to its pins
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 stage_done "VDD and VSS reach every macro pin and rail"

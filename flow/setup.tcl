@@ -30,7 +30,7 @@ set ::topmetal1_strap_width 4.0
 set ::topmetal1_strap_pitch 75.0
 
 # placement
-set ::signal_layers Metal1-Metal5
+set ::signal_layers Metal2-Metal5
 set ::place_density 0.62
 set ::max_placed_utilization 0.70
 set ::wns_goal -0.42
@@ -43,6 +43,26 @@ set ::scan_twins {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set ::clock_gate_cell sg13g2_slgcp_1
+set ::scan_chains 8
+set ::compute_chains 7
+set ::scan_port_buffer sg13g2_buf_4
+set ::scan_band_rows 4
+
+# clock tree
+set ::cts_cluster_size 8
+set ::cts_max_skew 0.45
+set ::cts_max_sink_slew 0.22
+set ::insertion_limit 2.7
+set ::skew_limit 0.6
+set ::port_register_spread 0.3
+set ::hold_margin 0.1
+set ::delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# routing
+set ::routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set ::antenna_diode sg13g2_antennanp
+set ::antenna_margin 10
+set ::filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Technology and cells come from the flow's platform, as sign-off reads them, since its via rules
 # differ from the kit's own technology LEF. The macros come from the kit.
@@ -50,9 +70,15 @@ read_lef $::platform/lef/sg13g2_tech.lef
 read_lef $::platform/lef/sg13g2_stdcell.lef
 read_lef $::kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 read_lef $::kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
-read_liberty $::platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $::kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $::kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# Both corners from the start, so that every repair sees setup at the slow corner and hold at
+# both, as sign-off times them.
+define_corners slow fast
+foreach {corner cells macros} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
+    read_liberty -corner $corner $::platform/lib/sg13g2_stdcell_$cells.lib
+    read_liberty -corner $corner $::kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$macros.lib
+    read_liberty -corner $corner $::kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$macros.lib
+}
 
 # Reads the previous stage's database, or the netlist at the first stage.
 proc load_stage {name} {
@@ -70,6 +96,23 @@ proc save_stage {name} {
     write_def $::flow_dir/$name.def
     write_verilog $::flow_dir/$name.v
     write_db $::flow_dir/$name.odb
+}
+
+# Every supply pin of cells and macros on VDD or VSS, after any step that adds cells.
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    add_global_connection -net VDD -inst_pattern {.*u_macro$} -pin_pattern {^VDD!$} -power
+    add_global_connection -net VDD -inst_pattern {.*u_macro$} -pin_pattern {^VDDARRAY!$} -power
+    add_global_connection -net VSS -inst_pattern {.*u_macro$} -pin_pattern {^VSS!$} -ground
+    global_connect
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is on no net"
+            }
+        }
+    }
 }
 
 # The layout times the test controls and resets as ports, so that repair sees the shift paths.

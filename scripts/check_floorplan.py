@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the floorplan and the placed design of attock_pic to the floorplan and scan targets."""
+"""Holds the floorplan, the placed design and its scan chains to the floorplan and scan targets."""
 import argparse
 import re
 import sys
@@ -160,7 +160,8 @@ def read_settings(path):
         words = twins.group(1).split()
         settings["scan_twins"] = dict(zip(words[0::2], words[1::2]))
     needed = ["target_utilization", "aspect_ratio", "macro_halo", "pin_layer_horizontal", "pin_layer_vertical",
-              "signal_layers", "clock_gate_cell", "scan_twins", "max_placed_utilization"]
+              "signal_layers", "clock_gate_cell", "scan_twins", "max_placed_utilization", "scan_chains",
+              "compute_chains"]
     missing = [name for name in needed if name not in settings]
     if missing:
         raise Fault(f"{path}: no setting {', '.join(missing)}")
@@ -356,7 +357,113 @@ def check(floorplan, placed, settings, sizes, outputs):
     judge("scan enables", not off_scan, f"{len(off_scan)} of {flops + gates} flops and clock gates off scan_en"
           + (f", such as {off_scan[0]}" if off_scan else ""))
     chain_ports = sum(1 for port in pins if re.match(r"scan_(in|out)\[\d+\]$", port))
-    judge("scan ports", chain_ports == 2 * SCAN_CHAINS, f"{chain_ports} scan ports for {SCAN_CHAINS} chains")
+    chains = int(settings["scan_chains"])
+    judge("scan ports", chains == SCAN_CHAINS and chain_ports == 2 * chains,
+          f"{chain_ports} scan ports, {chains} chains in the settings, {SCAN_CHAINS} planned")
+    return results
+
+
+# Driver and loads of every net, and the net on every pin.
+def connectivity(design, outputs):
+    drivers, loads, pin_net = {}, {}, {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            pin_net[(inst, pin)] = net
+            if inst == "PIN":
+                if design["pins"].get(pin, {}).get("direction") == "INPUT":
+                    drivers[net] = ("PIN", pin)
+                else:
+                    loads.setdefault(net, []).append(("PIN", pin))
+            elif pin in outputs.get(design["components"][inst]["master"], ()):
+                drivers[net] = (inst, pin)
+            else:
+                loads.setdefault(net, []).append((inst, pin))
+    return drivers, loads, pin_net
+
+
+# Loads of a net, seen through the buffers that repair puts on long wires.
+def buffered_loads(net, design, loads, pin_net):
+    found = []
+    for inst, pin in loads.get(net, []):
+        if inst != "PIN" and re.match(r"sg13g2_buf_\d+$", design["components"][inst]["master"]) and pin == "A":
+            found += buffered_loads(pin_net.get((inst, "X")), design, loads, pin_net)
+        else:
+            found.append((inst, pin))
+    return found
+
+
+# Clock port and edge of a register, through buffers, inverters and clock gates.
+def clock_of(inst, design, drivers, pin_net, gate):
+    net = pin_net.get((inst, "CLK"))
+    inverted = False
+    for _ in range(64):
+        source = drivers.get(net)
+        if source is None:
+            return None
+        driver, pin = source
+        if driver == "PIN":
+            return pin, "fall" if inverted else "rise"
+        master = design["components"][driver]["master"]
+        if re.match(r"sg13g2_inv_\d+$", master):
+            inverted = not inverted
+        elif not re.match(r"sg13g2_buf_\d+$", master) and master != gate:
+            return None
+        net = pin_net.get((driver, "CLK" if master == gate else "A"))
+    return None
+
+
+def check_chains(stitched, settings, outputs):
+    results = []
+
+    def judge(name, ok, detail):
+        results.append((name, ok, detail))
+
+    scan_cells = set(settings["scan_twins"].values())
+    gate = settings["clock_gate_cell"]
+    drivers, loads, pin_net = connectivity(stitched, outputs)
+    flops = {name for name, c in stitched["components"].items() if c["master"] in scan_cells}
+    chains = int(settings["scan_chains"])
+    compute = int(settings["compute_chains"])
+    seen, lengths = set(), {}
+    for chain in range(chains):
+        order, fault = [], None
+        net = pin_net.get(("PIN", f"scan_in[{chain}]"))
+        while fault is None:
+            ends = [(inst, pin) for inst, pin in buffered_loads(net, stitched, loads, pin_net)
+                    if pin == "SCD" or (inst == "PIN" and pin.startswith("scan_out"))]
+            if len(ends) != 1:
+                fault = f"{len(ends)} scan inputs after {order[-1] if order else f'scan_in[{chain}]'}"
+            elif ends[0][0] == "PIN":
+                if ends[0][1] != f"scan_out[{chain}]":
+                    fault = f"ends on {ends[0][1]}"
+                break
+            elif ends[0][0] in seen or len(order) > len(flops):
+                fault = f"loops at {ends[0][0]}"
+            else:
+                order.append(ends[0][0])
+                seen.add(ends[0][0])
+                net = pin_net.get((ends[0][0], "Q"))
+        clocks = [clock_of(inst, stitched, drivers, pin_net, gate) for inst in order]
+        domain = "clk" if chain < compute else "ring_in_clk"
+        if fault is None and any(clock is None or clock[0] != domain for clock in clocks):
+            fault = f"leaves the {domain} domain"
+        edges = [clock[1] for clock in clocks if clock]
+        if fault is None and edges != sorted(edges):
+            fault = "a rising-edge flop comes before a falling-edge one"
+        if fault is None and order:
+            tail = order[-1]
+            others = [load for load in buffered_loads(pin_net.get((tail, "Q")), stitched, loads, pin_net)
+                      if load[0] != "PIN" and load[1] != "SCD"]
+            if len(others) == 1 and others[0][1] == "D" and others[0][0] in flops:
+                fault = f"ends on {tail}, which may be a synchronizer's first stage"
+        lengths[chain] = len(order)
+        judge(f"scan chain {chain}", fault is None and order,
+              f"{len(order)} flops on {domain}, {edges.count('fall')} on the falling edge"
+              + (f", {fault}" if fault else ""))
+    judge("chains cover the flops", seen == flops, f"{len(seen)} of {len(flops)} scan flops on a chain")
+    compute_lengths = [lengths[chain] for chain in range(compute)]
+    judge("chains balanced", max(compute_lengths) - min(compute_lengths) <= 1,
+          f"compute chains of {min(compute_lengths)} to {max(compute_lengths)} flops")
     return results
 
 
@@ -364,6 +471,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
+    parser.add_argument("--stitched", required=True, help="DEF of the design with its scan chains")
     parser.add_argument("--settings", required=True, help="the flow's set-up script")
     parser.add_argument("--lef", required=True, action="append", help="LEF of the cells and macros")
     args = parser.parse_args()
@@ -372,6 +480,7 @@ def main():
         sizes, outputs = read_lef(args.lef)
         settings = read_settings(args.settings)
         results = check(read_def(args.floorplan), read_def(args.placed), settings, sizes, outputs)
+        results += check_chains(read_def(args.stitched), settings, outputs)
     except (Fault, OSError) as fault:
         print(f"FAIL {fault}")
         sys.exit(1)
