@@ -5,19 +5,21 @@ One row for each run of the flow that decided something. Slack is at the slow co
 (1.08 V, 125 C) with 5% derates and 250 ps setup uncertainty, with ideal clocks until the clock
 tree is built. Cell area is the standard-cell area after the stage, macros not included, and
 utilization counts cells and macros over the core. A dash means that the run did not reach a
-stage that gives the figure.
+stage that gives the figure. Overflow is that of global routing against the adjusted
+capacity, and DRC counts the router's markers.
 
-===  =======  =====  ==========  ======  ======  ====  ========  ===  ==========  =====  ==============================
-run  commit   LANES  stage       WNS     TNS     hold  overflow  DRC  cell area   util.  record
-                                 (ns)    (ns)    (ns)            um2
-===  =======  =====  ==========  ======  ======  ====  ========  ===  ==========  =====  ==============================
-01   9b930dc  3,4,5  synthesis   --      --      --    --        --   see record  --     `01-first-synthesis.rst`_
-02   9b930dc  4      placement   +0.992  0       --    --        --   not kept    57.6%  `02-trial-placement.rst`_
-03   ede65c9  5      placement   +0.786  0       --    --        --   525,182     57.8%  `03-placement-five-lanes.rst`_
-04   39ec432  5      placement   +0.798  0       --    --        --   526,165     57.8%  `04-equivalence-five-lanes.rst`_
-===  =======  =====  ==========  ======  ======  ====  ========  ===  ==========  =====  ==============================
+===  =======  =======  =========  ========  ========  =========  ========  ===  ===============  =====  ================================
+run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  cell area (um2)  util.  record
+===  =======  =======  =========  ========  ========  =========  ========  ===  ===============  =====  ================================
+01   9b930dc  3, 4, 5  synthesis  --        --        --         --        --   see record       --     `01-first-synthesis.rst`_
+02   9b930dc  4        placement  +0.992    0         --         --        --   not kept         57.6%  `02-trial-placement.rst`_
+03   ede65c9  5        placement  +0.786    0         --         --        --   525,182          57.8%  `03-placement-five-lanes.rst`_
+04   39ec432  5        placement  +0.798    0         --         --        --   526,165          57.8%  `04-equivalence-five-lanes.rst`_
+05   98155b3  5        sign-off   +1.184    0         +0.062     3 edges   0    550,796          58.9%  `05-first-full-pass.rst`_
+===  =======  =======  =========  ========  ========  =========  ========  ===  ===============  =====  ================================
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
 .. _02-trial-placement.rst: 02-trial-placement.rst
 .. _03-placement-five-lanes.rst: 03-placement-five-lanes.rst
 .. _04-equivalence-five-lanes.rst: 04-equivalence-five-lanes.rst
+.. _05-first-full-pass.rst: 05-first-full-pass.rst
