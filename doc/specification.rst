@@ -528,11 +528,16 @@ east edges.
 Power grid and IR drop
 ----------------------
 
-Signals route on Metal1 to Metal5. The grid has Metal1 rails in the rows, horizontal Metal5
-straps, which also cross the macros' vertical Metal4 supply pins, and vertical TopMetal1 straps,
-which are the block's VDD and VSS pins. The rails run parallel to the Metal5 straps, so they
-reach the grid through via stacks where a strap lies over a rail and where TopMetal1 crosses
+Signals route on Metal1 to Metal5; the router is given Metal2 to Metal5, and Metal1 carries the
+cells' own wiring. The grid has Metal1 rails in the rows, horizontal Metal5 straps over the
+macros, which cross their vertical Metal4 supply pins, and vertical TopMetal1 straps, which are
+the block's VDD and VSS pins. The rails reach TopMetal1 through via stacks where the straps cross
 them. TopMetal2 stays free for the chip's routing over the row.
+
+The plan had the Metal5 straps across the whole core, lying over rails. The grid builder then
+found rails between the straps that it could not join, so over the cells the rails go straight
+to TopMetal1. The first sign-off run found 0.05% of static drop with this grid, so the Metal5
+straps were not extended over the cells.
 
 Static IR drop is at most 2.5% of the 1.2 V supply, 30 mV, on each rail. In a hierarchy the
 drops of the levels add, so the limit is shared between them. The row adds no grid of its own,
