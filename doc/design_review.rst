@@ -103,8 +103,10 @@ the specification and the interface document. Bench runs are named by their ``te
        because at clock slews of 0.2 to 0.35 ns the slow corner needs 0.97 to 1.11 ns.
      - The slew-dependent hold times are used, one delay cell is budgeted on each of the 304
        driven macro inputs, and the clock slew at the macro pins is capped at 0.25 ns.
-     - run: hold at the slow and fast corners after clock tree synthesis, with the hold cells
-       at the macro inputs counted in the run record (planned)
+     - run record 05: hold repaired at the slow and fast corners after the clock tree, 306
+       hold cells of which 256 sit on macro inputs, and sign-off's hold slack of +0.153 ns
+       (slow) and +0.062 ns (fast) on the extracted layout; clock slew at the macro pins at
+       most 0.076 ns
    * - DR-11
      - low
      - With the chip buffer read once per word, the odd sample is read a cycle early and
