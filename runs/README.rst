@@ -16,6 +16,7 @@ run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  
 03   ede65c9  5        placement  +0.786    0         --         --        --   525,182          57.8%  `03-placement-five-lanes.rst`_
 04   39ec432  5        placement  +0.798    0         --         --        --   526,165          57.8%  `04-equivalence-five-lanes.rst`_
 05   98155b3  5        sign-off   +1.184    0         +0.062     3 edges   0    550,796          58.9%  `05-first-full-pass.rst`_
+06   98155b3  5        sign-off   +1.064    0         +0.030     2 edges   0    549,266          58.9%  `06-signoff-pass.rst`_
 ===  =======  =======  =========  ========  ========  =========  ========  ===  ===============  =====  ================================
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
@@ -23,3 +24,4 @@ run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  
 .. _03-placement-five-lanes.rst: 03-placement-five-lanes.rst
 .. _04-equivalence-five-lanes.rst: 04-equivalence-five-lanes.rst
 .. _05-first-full-pass.rst: 05-first-full-pass.rst
+.. _06-signoff-pass.rst: 06-signoff-pass.rst
