@@ -43,7 +43,7 @@ module clock_control_tb;
   logic        registers_idle;
   logic [7:0]  ring_out_data;
   logic        ring_out_frame;
-  logic        path_enable [PATHS];
+  logic [PATHS-1:0] path_enable;
   logic [8:0]  path_offset [PATHS];
   logic [11:0] path_delay [PATHS];
   logic [14:0] pn_time;

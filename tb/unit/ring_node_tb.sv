@@ -46,7 +46,7 @@ module ring_node_tb;
   logic        fl_ready;
   logic        start_event;
   logic        registers_idle;
-  logic        path_enable [PATHS];
+  logic [PATHS-1:0] path_enable;
   logic [8:0]  path_offset [PATHS];
   logic [11:0] path_delay [PATHS];
   logic [14:0] pn_time;
