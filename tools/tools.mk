@@ -1,5 +1,7 @@
 # Tool invocations: synthesis (gatesyn), layout (laypnr) and equivalence (eqcheck)
 
+STAGE_SCRIPT := tools/laypnr_stage.tcl
+
 STDCELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MACRO_LIBS := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
               $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -70,6 +72,9 @@ EQCHECK_LIBS = $(shell printf "'%s', " $(realpath $(STDCELL_LIB) $(MACRO_LIBS)) 
 # Equivalence of a netlist with the RTL. eqcheck refuses paths through links and inputs in its
 # own folder, so it runs in the real folder with the inputs one below. The scan outputs are taken
 # off both sides and scan_en is held low, since the RTL has no chains.
+equivalence: $(FLOW)/eqcheck/place.pass
+equivalence-synth: $(FLOW)/eqcheck/synth.pass
+
 $(FLOW)/eqcheck/%.pass: $(FLOW)/%.v tools/eqcheck.yaml tools/drop_ports.py $(SYNTH_NETLIST)
 	rm -rf $(@D)/$* $@
 	mkdir -p $(@D)/$*/in
