@@ -12,7 +12,7 @@ CELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
              $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 TOOLS := tools/tools.mk
 
-.PHONY: all synth cells floorplan place scan clock-tree route final gds picture eqcheck eqcheck-synth early \
+.PHONY: all synth cells floorplan place scan clock-tree route final gds picture equivalence equivalence-synth early \
         check-floorplan model-tests scan-shift signoff signoff-quick ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -26,7 +26,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-LAYOUT_COMMON := flow/setup.tcl constraints/func.sdc $(TOOLS) tools/laypnr_stage.tcl
+LAYOUT_COMMON = flow/setup.tcl constraints/func.sdc $(TOOLS) $(STAGE_SCRIPT)
 
 $(FLOW)/synth.hash: FORCE
 	$(call stamp,$(RTL) tools/synth.tcl constraints/func.sdc $(TOOLS))
@@ -92,12 +92,10 @@ $(FLOW)/final.gds: $(FLOW)/gds.hash | $(FLOW)/final.odb
 	    -rd top=$(TOP) -rd output=$@ > $(FLOW)/logs/gds.log 2>&1 || { tail -20 $(FLOW)/logs/gds.log; exit 1; }
 	grep '^merge_gds:' $(FLOW)/logs/gds.log
 
-# equivalence of the last netlist of the flow, and of synthesis, with the RTL
+# DEFs and netlists written beside each stage's database
 $(FLOW)/floorplan.def: $(FLOW)/floorplan.odb ;
 $(FLOW)/place.def $(FLOW)/place.v: $(FLOW)/place.odb ;
 $(FLOW)/scan_stitch.def $(FLOW)/scan_stitch.v: $(FLOW)/scan_stitch.odb ;
-eqcheck: $(FLOW)/eqcheck/place.pass
-eqcheck-synth: $(FLOW)/eqcheck/synth.pass
 
 # constraints and placement against the limits, before routing
 early: $(FLOW)/place.odb
@@ -115,7 +113,7 @@ model-tests:
 signoff-quick:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/quick
 
-ci: model-tests unit-benches signoff-quick place eqcheck early check-floorplan
+ci: model-tests unit-benches signoff-quick place equivalence early check-floorplan
 
 # The whole sign-off run and the own checks on the layout. Every part runs, and the target fails
 # if any of them does.
