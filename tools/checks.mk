@@ -20,7 +20,7 @@ GATED_SHARE_LIMIT := 90
 
 # Models run without their specify blocks, because the memories' 1 ns hold checks would fire on
 # every zero-delay edge.
-CHECK_SIM = poppy sim -nospecify --top $(1) --seed 1 --threads 1 --build-threads 2 -I tests/xcheck
+CHECK_SIM = poppy sim -nospecify --top $(1) --seed 1 --threads 1 --build-threads 2 -I tests -I tests/xcheck
 
 .PHONY: checks xcheck xcheck-netlist latency gated-flops gated-flops-placed
 

@@ -61,7 +61,7 @@ SCAN_LENGTHS ?= $(FLOW)/scan_lengths.mem
 
 scan-shift: $(SCAN_NETLIST) $(SCAN_LENGTHS)
 	@mkdir -p $(CHECKS_DIR)/scan
-	poppy sim -nospecify --top scan_shift_tb --seed 1 --threads 1 --build-threads 2 $(SCAN_NETLIST) \
+	poppy sim -nospecify --top scan_shift_tb --seed 1 --threads 1 --build-threads 2 -I tests $(SCAN_NETLIST) \
 	    $(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v $(SRAM_MODELS) tests/scan/scan_shift_tb.sv \
 	    +lengths=$(SCAN_LENGTHS) > $(CHECKS_DIR)/scan/shift.log 2>&1; status=$$?; \
 	grep -E '^chain|SCAN SHIFT|ERROR|Error' $(CHECKS_DIR)/scan/shift.log; \
