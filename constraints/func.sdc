@@ -74,12 +74,18 @@ if {$test_controls_free} {
     set_input_delay {*}$outside -min 0.0 $compute_controls
 }
 
-# west edge: ring input, and scan chain 7 of the ring clock
-set ring_outside [at_mean_arrival ring_clk]
+# west edge: ring input, timed at the pin against the ring clock that arrives with it, so that each
+# instance of a row meets its budget at its own pins. The inputs reach their first registers only
+# after the ring clock's tree, and the flow pads their hold inside the block.
 set ring_budget [expr {0.4 * $ring_period}]
-set ring_inputs [get_ports {ring_in_data[*] ring_in_frame scan_in[7]}]
-set_input_delay {*}$ring_outside -max $ring_budget $ring_inputs
-set_input_delay {*}$ring_outside -min 0.0 $ring_inputs
+set ring_inputs [get_ports {ring_in_data[*] ring_in_frame}]
+set_input_delay -clock ring_clk -max $ring_budget $ring_inputs
+set_input_delay -clock ring_clk -min 0.0 $ring_inputs
+
+# west edge: scan chain 7 of the ring clock, from the mean arrival like the other scan ports
+set ring_outside [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_outside -max $ring_budget [get_ports scan_in[7]]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports scan_in[7]]
 set_output_delay {*}$ring_outside -max $ring_budget [get_ports scan_out[7]]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports scan_out[7]]
 
