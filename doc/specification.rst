@@ -365,6 +365,20 @@ The macros sit behind the wrappers ``sram_1p_512x32`` and ``sram_2p_512x32`` (ma
 ``u_macro``). Bit masks are tied to all ones, BIST inputs are tied inactive, and A_DLY and
 B_DLY are tied high.
 
+Chip-buffer accesses
+--------------------
+
+An access of the chip buffer enables only the macro that holds the word, and only on an edge at
+which ``advance`` is high. A capture write drives A_WEN high and A_REN low, because with both
+high the macro also passes the new word through to A_DOUT. A write is therefore never a read,
+and the outputs keep the last word read. A last-pass read drives A_REN high and A_WEN low.
+
+Writes and reads never meet in one cycle. Capture is refused from the edge that takes the
+2,048th beat until ``win_done``, the last word of a window is written three edges after that
+beat, long before the first seek of the window has ended, and passes other than the last do not
+access the chip buffer. A window thus writes each of the 1,024 words once, and its last pass
+reads each word twice, once for each of its samples.
+
 Read timing
 -----------
 
@@ -454,8 +468,10 @@ three, the design takes one), well inside the 48 cycles between samples at the r
 The gate closes only when every gated unit has reported idle through a registered flag (no
 window, no mailbox request or acknowledge, ``win_done`` low, no estimate update, capture write
 or queued output in flight) and eight further cycles have passed. The ready outputs fall with
-the last gated edge, so no port accepts a transfer that no clocked logic can take. The gate is
-open during reset and for eight cycles after it.
+the last gated edge, so no port accepts a transfer that no clocked logic can take. From that
+edge ``gclk`` has no edge until one of the wake sources has been registered or the compute reset
+asserts. Frames for other nodes, for example, pass through ``u_ring`` without a mailbox request
+and leave the gate closed. The gate is open during reset and for eight cycles after it.
 
 Below the root gate synthesis infers a gate for every register bank with an enable, so register
 banks are written under an enable (for example ``advance``) rather than rewritten every cycle.

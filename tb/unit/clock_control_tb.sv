@@ -130,14 +130,31 @@ module clock_control_tb;
     end
   end
 
+  // Once the ready outputs have fallen, the gate stays shut until a wake source is registered.
+  // A busy flag raised by the bench also opens it, which the gated units never do while shut.
+  bit  asleep = 1'b0;
+  int  closed_cycle = 0;
+  int  asleep_checked = 0;
+
+  // The gate opens at once in reset and in shift.
+  always @(negedge rst_sync_n or posedge scan_en) begin
+    asleep = 1'b0;
+  end
+
   // A ready output high in a cycle must meet a gated edge at the end of that cycle, and a
   // start pulse must be seen by exactly one gated edge.
   always @(posedge clk) begin
     int edges_before;
+    bit was_asleep;
+    bit fl_ready_before;
+    bit wake_registered;
     cycle++;
     ready_before = s_axis_tready || fl_ready;
     start_before = start_event;
     edges_before = gated_edges;
+    was_asleep = asleep;
+    fl_ready_before = fl_ready;
+    wake_registered = s_axis_tvalid || fl_valid || win_start;
     #1ns;
     if (ready_before && gated_edges == edges_before && !test_mode) begin
       $display("cycle %0d: a ready output was high with no gated edge to take the transfer", cycle);
@@ -146,6 +163,20 @@ module clock_control_tb;
     if (start_before && gated_edges == edges_before && !test_mode) begin
       $display("cycle %0d: start_event high with no gated edge", cycle);
       errors++;
+    end
+    asleep_checked += int'(was_asleep);
+    if (was_asleep && gated_edges != edges_before) begin
+      $display("cycle %0d: gated edge with the gate closed since cycle %0d and nothing waking", cycle,
+               closed_cycle);
+      errors++;
+      was_asleep = 1'b0;
+    end
+
+    // sleep state for the cycle that this edge starts
+    wake_registered = wake_registered || mbx_req_sync || unit_busy || !registers_idle;
+    asleep = (was_asleep || fl_ready_before) && !fl_ready && !wake_registered && rst_sync_n && !scan_en;
+    if (asleep && !was_asleep) begin
+      closed_cycle = cycle;
     end
   end
 
@@ -191,6 +222,30 @@ module clock_control_tb;
     if (received.size() != 8 || received[7] != 8'h01
         || (!write && {received[6], received[5], received[4], received[3]} != expected)) begin
       $display("ring %s of %h: answer %p", write ? "write" : "read", address, received);
+      errors++;
+    end
+  endtask
+
+  // A frame for a node further on passes with COUNT one less and makes no mailbox request.
+  task automatic ring_pass(input logic [6:0] count, input logic [7:0] address);
+    logic [7:0] frame [8];
+    bit forwarded;
+    frame = '{{1'b0, count}, 8'h01, address, 8'h5A, 8'hA5, 8'h0F, 8'hF0, 8'h00};
+    received.delete();
+    foreach (frame[index]) begin
+      @(negedge ring_clk);
+      ring_in_frame = 1'b1;
+      ring_in_data = frame[index];
+    end
+    @(negedge ring_clk);
+    ring_in_frame = 1'b0;
+    repeat (RING_DELAY + 2) @(negedge ring_clk);
+    forwarded = received.size() == 8 && received[0] == {1'b0, count - 7'd1};
+    for (int index = 1; index < 8 && forwarded; index++) begin
+      forwarded = received[index] == frame[index];
+    end
+    if (!forwarded) begin
+      $display("frame for hop %0d: forwarded as %p", count, received);
       errors++;
     end
   endtask
@@ -335,6 +390,17 @@ module clock_control_tb;
     end
     wait_closed("after the ring accesses");
 
+    // frames for other nodes and a long quiet stretch leave the gate shut
+    edges = gated_edges;
+    for (int n = 1; n <= 3; n++) begin
+      ring_pass(7'(n), 8'(n));
+    end
+    repeat (300) @(negedge clk);
+    if (gated_edges != edges || fl_ready !== 1'b0) begin
+      $display("%0d gated edges while frames for other nodes passed an idle block", gated_edges - edges);
+      errors++;
+    end
+
     // the compute reset alone leaves the ring running
     rst_n = 1'b0;
     #(CLK_PERIOD * 0.3);
@@ -371,6 +437,13 @@ module clock_control_tb;
     repeat (30) @(negedge clk);
     if (gated_edges - edges != 30) begin
       $display("%0d gated edges in 30 shift cycles", gated_edges - edges);
+      errors++;
+    end
+
+    // the quiet stretch alone gives more than 300 cycles asleep
+    $display("%0d cycles checked asleep", asleep_checked);
+    if (asleep_checked < 300) begin
+      $display("too few cycles asleep for the sleep check");
       errors++;
     end
 
