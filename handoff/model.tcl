@@ -13,5 +13,4 @@ report_checks -path_delay min_max -group_path_count 5 -format end > $out/work/mo
 foreach clock {clk ring_clk} {
     puts [format "insertion: %s %s, mean register arrival %.3f ns" $corner $clock [mean_clock_arrival $clock]]
 }
-write_timing_model -library_name attock_pic_$corner -cell_name attock_pic $out/attock_pic_$corner.lib
-write_sdc -digits 4 $out/work/attock_pic_$corner.sdc
+write_timing_model -library_name attock_pic_$corner -cell_name attock_pic $out/work/attock_pic_$corner.lib

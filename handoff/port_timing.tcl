@@ -10,8 +10,9 @@ proc port_timing {file clocks skip} {
         if {[get_full_name $port] ni $skip} { lappend outputs $port }
     }
 
-    # Every port gets a zero delay against one clock at a time, and only paths launched and
-    # captured by that clock count, so that no crossing enters a figure.
+    # Every port gets a zero delay against one clock at a time, at the clock pin as in a model's
+    # arcs, and only paths launched and captured by that clock count, so that no crossing enters a
+    # figure.
     foreach clock $clocks {
         set_input_delay 0.0 -clock $clock $inputs
         set_output_delay 0.0 -clock $clock $outputs

@@ -156,47 +156,70 @@ def netlist(args):
 
 
 def read_result(path):
-    """{(part, check): (slack in ns, endpoint)}; the part 'ring' is the worst of all."""
+    """Instance count and {(part, check): (slack in ns, endpoint)}; the part 'ring' is the worst of all."""
+    instances = None
     figures = {}
     with open(path) as file:
         for line in file:
             match = re.match(r"^(\w+) (setup|hold) (\S+) (\S+)\s*$", line)
             if match:
                 figures[match[1], match[2]] = (float(match[3]), match[4])
-    return figures
+            match = re.match(r"^instances (\d+),", line)
+            if match:
+                instances = int(match[1])
+    if instances is None:
+        raise ValueError(f"{path}: no instance count")
+    return instances, figures
 
 
 def compare(args):
+    """Both timings of every part of the ring, which must agree within 100 ps and meet setup and hold."""
+    parts = ["ring", "west"] + [f"link{index}to{index + 1}" for index in range(args.instances - 1)] + ["east"]
     rows = []
-    failed = False
+    disagree = []
+    missing = []
+    failing = []
     for corner in args.corners:
-        model = read_result(f"{args.results}/{corner}_model.txt")
-        routed = read_result(f"{args.results}/{corner}_netlist.txt")
-        order = ["ring", "west"] + [f"link{index}to{index + 1}" for index in range(64)] + ["east"]
-        found = {part for part, _ in model} | {part for part, _ in routed}
-        parts = [part for part in order if part in found] + sorted(found - set(order))
-        for part in parts:
+        timings = {}
+        for view in ("model", "netlist"):
+            instances, timings[view] = read_result(f"{args.results}/{corner}_{view}.txt")
+            if instances != args.instances:
+                raise ValueError(f"{corner} {view}s: {instances} instances timed, not {args.instances}")
+        found = {part for timing in timings.values() for part, _ in timing}
+        for part in parts + sorted(found - set(parts)):
             for check in ("setup", "hold"):
                 key = (part, check)
-                if key not in model or key not in routed:
+                if key not in timings["model"] or key not in timings["netlist"]:
                     rows.append((corner, part, check, "-", "-", "-", "not timed in both"))
-                    failed = True
+                    missing.append(f"{corner} {part} {check}")
                     continue
-                difference = model[key][0] - routed[key][0]
-                verdict = "ok" if abs(difference) <= AGREEMENT else "over 100 ps"
-                failed |= verdict != "ok"
-                rows.append((corner, part, check, f"{model[key][0]:.3f}", f"{routed[key][0]:.3f}",
-                             f"{1000 * difference:+.0f}", verdict))
-        if not parts:
-            rows.append((corner, "ring", "-", "-", "-", "-", "no ring path timed"))
-            failed = True
+                model, routed = timings["model"][key], timings["netlist"][key]
+                difference = model[0] - routed[0]
+                verdict = []
+                if abs(difference) > AGREEMENT:
+                    verdict.append("over 100 ps")
+                    disagree.append(f"{corner} {part} {check}")
+                negative = min(model[0], routed[0]) < 0
+                if negative:
+                    verdict.append(f"fails {check}")
+                if negative and part != "ring":
+                    failing.append(f"{check} at {part} ({corner}): models {model[0]:.3f} ns at {model[1]}, "
+                                   f"netlists {routed[0]:.3f} ns at {routed[1]}")
+                rows.append((corner, part, check, f"{model[0]:.3f}", f"{routed[0]:.3f}",
+                             f"{1000 * difference:+.0f}", ", ".join(verdict) or "ok"))
     header = ("corner", "part", "check", "models ns", "netlists ns", "difference ps", "")
     widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]
     for row in [header] + rows:
         print("  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip())
-    if failed:
-        sys.exit("row: the models and the netlists disagree on the ring")
-    print("row: models and netlists agree within 100 ps at every corner")
+    if missing:
+        print(f"row: not timed in both views: {', '.join(missing)}")
+    if disagree:
+        print(f"row: the models and the netlists disagree on the ring by more than 100 ps: {', '.join(disagree)}")
+    for fault in failing:
+        print(f"row: the ring fails {fault}")
+    if missing or disagree or failing:
+        sys.exit(1)
+    print("row: models and netlists agree within 100 ps, and the ring meets setup and hold, at every corner")
 
 
 def main():
@@ -206,9 +229,10 @@ def main():
     build.add_argument("abstract", help="the block's LEF abstract")
     build.add_argument("output")
     build.add_argument("--instances", type=int, default=4)
-    check = commands.add_parser("compare", help="compare the ring slacks of the two timings")
+    check = commands.add_parser("compare", help="compare the two timings of the ring and their slacks")
     check.add_argument("results", help="folder of CORNER_model.txt and CORNER_netlist.txt")
     check.add_argument("corners", nargs="+")
+    check.add_argument("--instances", type=int, default=4)
     args = parser.parse_args()
     try:
         {"netlist": netlist, "compare": compare}[args.command](args)

@@ -34,7 +34,8 @@ foreach index $instances {
 
 # Port budgets of each instance, counted from the clock edge at the row's pins. The row has no
 # registers of its own to take a mean arrival from, so the instances' insertion delay is charged
-# to these budgets, alike in both timings of the row.
+# to the compute-clock budgets, alike in both timings of the row. The ring ports are timed at the
+# pin in the block too.
 set scan_budget [expr {0.4 * $compute_period}]
 set ring_budget [expr {0.4 * $ring_period}]
 foreach index $instances {
@@ -71,7 +72,8 @@ foreach index $instances {
     set_false_path -hold -from [get_ports "rst_n_$index ring_rst_n_$index"]
 }
 
-# west end: ring input of the first instance
+# west end: ring input of the first instance, against the ring clock at the row's pin as in the
+# block, so its hold is the first instance's own
 set ring_inputs [get_ports {ring_in_data[*] ring_in_frame}]
 set_input_delay -clock ring_clk -max $ring_budget $ring_inputs
 set_input_delay -clock ring_clk -min 0.0 $ring_inputs
