@@ -9,8 +9,12 @@ HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 HANDOFF_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
+# Name of the run that the manifest records, such as the number of its run record
+RUN ?= unnamed
+
 # Corners by the kit's Liberty names. The SRAMs' fast view is characterized at -55 C.
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES := func shift
 sram_corner = $(subst _m40C,_m55C,$(1))
 corner_libs = $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_$(1).lib \
     $(HANDOFF_SRAMS)/RM_IHPSG13_1P_512x32_c2_bm_bist_$(call sram_corner,$(1)).lib \
@@ -23,13 +27,18 @@ capacitance_typ_1p20V_25C := 1.00
 capacitance_fast_1p32V_m40C := 0.88
 
 HANDOFF_VIEWS := $(HANDOFF)/attock_pic.gds $(HANDOFF)/attock_pic.lef $(HANDOFF)/attock_pic.v \
-    $(HANDOFF)/attock_pic.sdc $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/attock_pic_$(corner).lib \
-    $(HANDOFF)/attock_pic_$(corner).spef) $(HANDOFF)/attock_row.v
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/attock_pic_$(mode).sdc) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/attock_pic_$(corner).lib $(HANDOFF)/attock_pic_$(corner).spef) \
+    $(HANDOFF)/attock_row.v
 
-.PHONY: handoff row-timing check-models
+.PHONY: handoff views check-lef row-timing check-models
 
-handoff: $(HANDOFF_VIEWS)
-	@ls -l $^
+handoff: $(HANDOFF)/manifest.json check-lef
+	@ls -l $(HANDOFF_VIEWS) $<
+
+$(HANDOFF)/manifest.json: $(HANDOFF_VIEWS) handoff/manifest.py
+	python3 handoff/manifest.py --run '$(RUN)' --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
+	    --output $@ $(HANDOFF_VIEWS)
 
 # Every view is taken from one copy of the routed database, so that a layout run that ends in
 # the meantime cannot mix two layouts in the hand-off.
@@ -40,10 +49,20 @@ $(HANDOFF_WORK)/attock_pic.odb: $(FLOW)/final.odb
 HANDOFF_LAYOUT = DATABASE=$(HANDOFF_WORK)/attock_pic.odb HANDOFF_DIR=$(HANDOFF) laypnr -exit handoff/$(1).tcl \
     > $(HANDOFF_LOGS)/$(2).log 2>&1 || { tail -30 $(HANDOFF_LOGS)/$(2).log; exit 1; }
 
-$(HANDOFF)/attock_pic.lef $(HANDOFF)/attock_pic.v $(HANDOFF_WORK)/attock_pic.def $(HANDOFF_WORK)/nominal.spef &: \
+$(HANDOFF_WORK)/abstract.lef $(HANDOFF)/attock_pic.v $(HANDOFF_WORK)/attock_pic.def $(HANDOFF_WORK)/nominal.spef &: \
         $(HANDOFF_WORK)/attock_pic.odb handoff/layout.tcl handoff/extract.tcl
 	$(call HANDOFF_LAYOUT,extract,extract)
 	grep -E 'RCX-0045' $(HANDOFF_LOGS)/extract.log
+
+# The writer's first line names laypnr and its version. The hand-off's own line takes its place,
+# because the copies committed in views/ are held to these files and name no tool.
+$(HANDOFF)/attock_pic.lef: $(HANDOFF_WORK)/abstract.lef handoff/abstract.py
+	head -1 $< | grep -q '^# generated-by: laypnr '
+	python3 handoff/abstract.py $< $@
+
+# abstract against the routed layout of the same database
+check-lef: $(HANDOFF)/attock_pic.lef $(HANDOFF_WORK)/attock_pic.def scripts/check_lef.py
+	python3 scripts/check_lef.py --lef $(HANDOFF)/attock_pic.lef --def $(HANDOFF_WORK)/attock_pic.def
 
 # The GDS is the flow's, streamed from its final DEF, which must be the copied database's.
 $(HANDOFF)/attock_pic.gds: $(FLOW)/final.gds $(FLOW)/final.def $(HANDOFF_WORK)/attock_pic.def
@@ -55,25 +74,45 @@ $(HANDOFF)/attock_pic.gds: $(FLOW)/final.gds $(FLOW)/final.def $(HANDOFF_WORK)/a
 $(HANDOFF)/attock_pic_%.spef: $(HANDOFF_WORK)/nominal.spef handoff/scale_spef.py
 	python3 handoff/scale_spef.py $< $@ --capacitance $(capacitance_$*)
 
-# The views are written from the functional constraints without their driving cells, which
-# would otherwise be counted into every arc.
-$(HANDOFF_WORK)/views.sdc: constraints/func.sdc
+# The views are written from each mode's constraints without their driving cells, which would
+# otherwise be counted into every arc.
+$(HANDOFF_WORK)/views_%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
 	! grep -q '^[[:space:]]*set_driving_cell' $@
 
+# each mode's constraints as read on the routed block at the slow corner
+$(HANDOFF)/attock_pic_%.sdc: $(HANDOFF_WORK)/attock_pic.odb $(HANDOFF)/attock_pic_slow_1p08V_125C.spef \
+        $(HANDOFF_WORK)/views_%.sdc handoff/layout.tcl handoff/constraints.tcl
+	MODE=$* LIBERTY="$(call corner_libs,slow_1p08V_125C)" CONSTRAINTS=$(HANDOFF_WORK)/views_$*.sdc \
+	    PARASITICS=$(HANDOFF)/attock_pic_slow_1p08V_125C.spef $(call HANDOFF_LAYOUT,constraints,constraints_$*)
+
 # One session for each corner, with that corner's libraries alone: with several loaded, the fast
 # view would get the slow clock-to-output.
-$(HANDOFF)/attock_pic_%.lib: $(HANDOFF_WORK)/attock_pic.odb $(HANDOFF)/attock_pic_%.spef $(HANDOFF_WORK)/views.sdc \
-        handoff/layout.tcl handoff/model.tcl
-	CORNER=$* LIBERTY="$(call corner_libs,$*)" CONSTRAINTS=$(HANDOFF_WORK)/views.sdc \
+$(HANDOFF_WORK)/attock_pic_%.lib: $(HANDOFF_WORK)/attock_pic.odb $(HANDOFF)/attock_pic_%.spef \
+        $(HANDOFF_WORK)/views_func.sdc handoff/layout.tcl handoff/model.tcl
+	CORNER=$* LIBERTY="$(call corner_libs,$*)" CONSTRAINTS=$(HANDOFF_WORK)/views_func.sdc \
 	    PARASITICS=$(HANDOFF)/attock_pic_$*.spef $(call HANDOFF_LAYOUT,model,model_$*)
 	grep '^insertion:' $(HANDOFF_LOGS)/model_$*.log
 
-$(HANDOFF_WORK)/attock_pic_%.sdc: $(HANDOFF)/attock_pic_%.lib ;
+# the writer's own files, kept in the work folder
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/attock_pic_$(corner).lib) \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/views_$(mode).sdc)
 
-$(HANDOFF)/attock_pic.sdc: $(HANDOFF_WORK)/attock_pic_slow_1p08V_125C.sdc
-	cp $< $@
+# The writer's first line gives way to the hand-off's own, as in the abstract.
+$(HANDOFF)/attock_pic_%.lib: $(HANDOFF_WORK)/attock_pic_%.lib
+	head -1 $< | grep -q '^/\* generated-by: laypnr .*\*/$$'
+	{ echo '/* Generated by make handoff from the routed attock_pic database, $* corner. Do not edit. */'; \
+	    tail -n +2 $<; } > $@
+
+# Release copies of the abstract and the models, committed in views/ and held to the built ones
+# by the sign-off. Only views that pass their own checks are copied.
+RELEASE_VIEWS := views
+
+views: check-lef check-models
+	mkdir -p $(RELEASE_VIEWS)
+	cp $(HANDOFF)/attock_pic.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/attock_pic_$(corner).lib) \
+	    $(RELEASE_VIEWS)/
 
 # four-instance row, timed on the models and on the routed netlists
 ROW_RESULTS := $(HANDOFF)/row
@@ -85,12 +124,12 @@ ROW_TIMING = ROW_NETLIST=$(HANDOFF)/attock_row.v RESULT=$@ laypnr -exit handoff/
     > $(HANDOFF_LOGS)/row_$(notdir $(basename $@)).log 2>&1 || { tail -30 $(HANDOFF_LOGS)/row_$(notdir $(basename $@)).log; exit 1; }
 
 $(ROW_RESULTS)/%_model.txt: $(HANDOFF)/attock_row.v $(HANDOFF)/attock_pic_%.lib handoff/row.sdc handoff/row_timing.tcl
-	mkdir -p $(@D)
+	mkdir -p $(@D) $(HANDOFF_LOGS)
 	VIEW=model LIBERTY="$(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_$*.lib $(HANDOFF)/attock_pic_$*.lib" $(ROW_TIMING)
 
 $(ROW_RESULTS)/%_netlist.txt: $(HANDOFF)/attock_row.v $(HANDOFF)/attock_pic.v $(HANDOFF)/attock_pic_%.spef \
         handoff/row.sdc handoff/row_timing.tcl
-	mkdir -p $(@D)
+	mkdir -p $(@D) $(HANDOFF_LOGS)
 	VIEW=netlist LIBERTY="$(call corner_libs,$*)" BLOCK_NETLIST=$(HANDOFF)/attock_pic.v \
 	    PARASITICS=$(HANDOFF)/attock_pic_$*.spef $(ROW_TIMING)
 
@@ -102,12 +141,12 @@ row-timing: $(foreach corner,$(HANDOFF_CORNERS),$(ROW_RESULTS)/$(corner)_model.t
 MODEL_CHECKS := $(HANDOFF)/models
 
 $(MODEL_CHECKS)/%.pass: $(HANDOFF)/attock_pic_%.lib $(HANDOFF)/attock_pic.v $(HANDOFF)/attock_pic_%.spef \
-        $(HANDOFF)/attock_pic.sdc handoff/compare_models.py handoff/port_timing.tcl
+        $(HANDOFF)/attock_pic_func.sdc handoff/compare_models.py handoff/port_timing.tcl
 	rm -f $@
 	mkdir -p $(@D)
 	python3 handoff/compare_models.py --corner $* --model $(HANDOFF)/attock_pic_$*.lib \
 	    --netlist $(HANDOFF)/attock_pic.v --parasitics $(HANDOFF)/attock_pic_$*.spef \
-	    --constraints $(HANDOFF)/attock_pic.sdc --work $(MODEL_CHECKS)/$* $(addprefix --liberty ,$(call corner_libs,$*))
+	    --constraints $(HANDOFF)/attock_pic_func.sdc --work $(MODEL_CHECKS)/$* $(addprefix --liberty ,$(call corner_libs,$*))
 	touch $@
 
 check-models: $(foreach corner,$(HANDOFF_CORNERS),$(MODEL_CHECKS)/$(corner).pass)
