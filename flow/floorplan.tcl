@@ -117,12 +117,9 @@ place_block [dict get $buffer_macros 0] $buffer_x $upper_y R0
 place_block [dict get $buffer_macros 1] $buffer_x $lower_y MX
 check_macros
 
-# rows and keep-outs
+# Rows and keep-outs. The channel gets no partial blockage: the detailed placer treats one as a
+# full blockage, and the capture registers then crowd the channel's mouths.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
-set channel_y0 [expr {$lower_y + $buffer_height + $macro_halo}]
-set channel_y1 [expr {$upper_y - $macro_halo}]
-create_blockage -region [list $buffer_x $channel_y0 [expr {$buffer_x + $buffer_width}] $channel_y1] \
-    -max_density [expr {int(100 * $channel_density)}]
 
 # Places ports in a row along an edge, from a start in microns, one pitch apart.
 proc place_row {ports layer edge start pitch} {

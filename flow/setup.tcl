@@ -28,6 +28,7 @@ set ::metal5_strap_width 2.2
 set ::metal5_strap_pitch 45.36
 set ::topmetal1_strap_width 4.0
 set ::topmetal1_strap_pitch 75.0
+set ::rail_via_columns 2
 
 # placement
 set ::signal_layers Metal2-Metal5

@@ -14,6 +14,8 @@ EDGES = {
 }
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 SCAN_CHAINS = 8
+# share of the chip buffer's registers that must lie in the channel between its macros
+CHANNEL_SHARE = 0.5
 SEQUENTIAL = re.compile(r"sg13g2_(s?df\w+|dl[hl]\w*|s?lgcp_\d+)$")
 
 
@@ -133,16 +135,6 @@ def read_def(path):
         nets[plain(found.group(1))] = [(plain(inst), pin) for inst, pin in connections]
     design["nets"] = nets
 
-    blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
-    design["partial_blockages"] = []
-    if blockages:
-        for item in [entry.strip() for entry in blockages.group(1).split(";") if entry.strip()]:
-            found = re.match(r"^- PLACEMENT \+ PARTIAL ([\d.]+) RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)$",
-                             " ".join(item.split()))
-            if not found:
-                raise Fault(f"{path}: unparsed blockage '{item[:80]}'")
-            design["partial_blockages"].append([int(value) / scale for value in found.groups()[1:]])
-
     special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
     design["supply_layers"] = set(re.findall(r"\b(Metal\d|TopMetal\d)\b", special.group(1))) if special else set()
     return design
@@ -248,9 +240,16 @@ def check(floorplan, placed, settings, sizes, outputs):
     judge("chip-buffer stack", stacked and facing,
           f"channel {upper[1] - lower[3]:.2f} um, orientations "
           f"{macros['u_capture.u_ram0.u_macro']['orientation']} over {macros['u_capture.u_ram1.u_macro']['orientation']}")
-    channel = [lower[0], lower[3], lower[2], upper[1]]
-    judge("channel density", any(overlaps(blockage, channel) for blockage in placed["partial_blockages"]),
-          "a partial blockage holds the chip-buffer channel")
+    channel = [lower[0], lower[3], upper[2], upper[1]]
+    registers = [component for name, component in placed["components"].items()
+                 if name.startswith("u_capture.") and component["x"] is not None
+                 and re.match(r"sg13g2_s?dfr", component["master"])]
+    inside = [component for component in registers
+              if channel[0] <= component["x"] < channel[2] and channel[1] <= component["y"] < channel[3]]
+    share = len(inside) / len(registers) if registers else 0.0
+    judge("capture registers in the channel", share >= CHANNEL_SHARE,
+          f"{len(inside)} of {len(registers)} chip-buffer registers between the two macros "
+          f"({100 * share:.0f}%, at least {100 * CHANNEL_SHARE:.0f}%)")
 
     # keep-outs: no cell centre inside a macro or its halo
     halo = float(settings["macro_halo"])
