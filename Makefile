@@ -46,7 +46,9 @@ $(FLOW)/global_route.hash: $(FLOW)/clock_tree.hash FORCE
 	$(call stamp,$< flow/global_route.tcl flow/measure.tcl $(LAYOUT_COMMON))
 $(FLOW)/route.hash: $(FLOW)/global_route.hash FORCE
 	$(call stamp,$< flow/route.tcl $(LAYOUT_COMMON))
-$(FLOW)/final.hash: $(FLOW)/route.hash FORCE
+$(FLOW)/eco.hash: $(FLOW)/route.hash FORCE
+	$(call stamp,$< flow/eco.tcl flow/measure.tcl handoff/scale_spef.py $(LAYOUT_COMMON))
+$(FLOW)/final.hash: $(FLOW)/eco.hash FORCE
 	$(call stamp,$< flow/final.tcl flow/measure.tcl $(LAYOUT_COMMON))
 $(FLOW)/gds.hash: $(FLOW)/final.hash FORCE
 	$(call stamp,$< flow/merge_gds.py)
@@ -63,6 +65,7 @@ place: $(FLOW)/place.odb picture
 scan: $(FLOW)/scan_stitch.odb
 clock-tree: $(FLOW)/clock_tree.odb
 route: $(FLOW)/route.odb
+eco: $(FLOW)/eco.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds $(FLOW)/final.png
 

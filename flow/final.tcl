@@ -1,7 +1,7 @@
 # Final database, DEF and netlist of attock_pic, then timing on extracted wires
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] measure.tcl]
-load_stage route
+load_stage eco
 set ::clock_tree_built 1
 read_constraints
 set reports [file join $flow_dir reports]

@@ -65,6 +65,11 @@ set ::antenna_diode sg13g2_antennanp
 set ::antenna_margin 10
 set ::filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# engineering change on the routed database
+set ::eco_capacitance {slow 1.12 fast 0.88}
+set ::eco_setup_margin 0.0
+set ::eco_hold_margin 0.03
+
 # Technology and cells come from the flow's platform, as sign-off reads them, since its via rules
 # differ from the kit's own technology LEF. The macros come from the kit.
 read_lef $::platform/lef/sg13g2_tech.lef
