@@ -44,13 +44,17 @@ $(FLOW)/clock_tree.odb: $(FLOW)/clock_tree.hash | $(FLOW)/scan_stitch.odb
 
 $(FLOW)/global_route.odb: $(FLOW)/global_route.hash | $(FLOW)/clock_tree.odb
 	$(call LAYOUT,global_route)
-	grep -E '^global_route:|GRT-9010|GRT-9011' $(FLOW)/logs/global_route.log
+	grep -E '^global_route:|GRT-9010|GRT-9011|GRT-9038' $(FLOW)/logs/global_route.log
 
 $(FLOW)/route.odb: $(FLOW)/route.hash | $(FLOW)/global_route.odb
 	$(call LAYOUT,route)
 	grep -E '^route:' $(FLOW)/logs/route.log
 
-$(FLOW)/final.odb: $(FLOW)/final.hash | $(FLOW)/route.odb
+$(FLOW)/eco.odb: $(FLOW)/eco.hash | $(FLOW)/route.odb
+	$(call LAYOUT,eco)
+	grep -E '^eco:' $(FLOW)/logs/eco.log
+
+$(FLOW)/final.odb: $(FLOW)/final.hash | $(FLOW)/eco.odb
 	$(call LAYOUT,final)
 	grep -E '^final:' $(FLOW)/logs/final.log
 
