@@ -12,7 +12,7 @@ CELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
              $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 TOOLS := tools/tools.mk
 
-.PHONY: all synth cells floorplan place scan clock-tree route final gds picture equivalence equivalence-synth early \
+.PHONY: all synth cells floorplan place scan clock-tree route eco final gds picture equivalence equivalence-synth early \
         check-floorplan model-tests scan-shift signoff signoff-quick ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -118,15 +118,16 @@ signoff-quick:
 
 ci: model-tests unit-benches signoff-quick place equivalence early check-floorplan
 
-# The whole sign-off run and the own checks on the layout. Every part runs, and the target fails
-# if any of them does.
-# the whole sign-off and the own checks of the targets that it does not measure; SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv
+# The hand-off first, since sign-off holds the committed views to it, then the whole sign-off and
+# the own checks of the targets that it does not measure. Every part runs, and the target fails
+# if any of them does. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and RUN names the run in
+# the hand-off's manifest.
 signoff: gds
-	signoff run signoff/$(TOP).toml --out build/signoff/full $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) --no-print-directory handoff; status=$$?; \
+	signoff run signoff/$(TOP).toml --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks scan-shift check-floorplan SCAN_NETLIST=$(FLOW)/final.v || status=1; \
 	$(MAKE) --no-print-directory idle-power POWER_STAGE=final || status=1; \
-	$(MAKE) --no-print-directory handoff row-timing check-models || status=1; \
+	$(MAKE) --no-print-directory row-timing check-models || status=1; \
 	exit $$status
 
 clean:

@@ -1,4 +1,4 @@
-include = "signoff/attock_pic.limits.toml"
+include = ["signoff/attock_pic.limits.toml", "signoff/faults.toml", "signoff/handoff.toml"]
 design = "design.json"
 patience = 3
 
