@@ -131,7 +131,9 @@ foreach registers $chains {
     lappend ordered $registers
 }
 
-# Puts a buffer between a scan port and the chain, at the pin, and returns the buffer.
+# Puts a buffer between a scan port and the chain, at the pin, and returns the buffer. Once it is
+# wired it is marked dont_touch, because timing repair would otherwise take it out as it did the
+# buffer of scan_in[7] in run 07, and sign-off wants a buffer at every switching port.
 proc port_buffer {port name} {
     set bterm [$::block findBTerm $port]
     lassign [$bterm getFirstPinLocation] found x y
@@ -157,6 +159,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     [$buffer findITerm A] connect $port_net
     set previous [odb::dbNet_create $block "scan_in${chain}_chain"]
     [$buffer findITerm X] connect $previous
+    $buffer setDoNotTouch 1
 
     set last_edge fall
     foreach register $registers {
@@ -181,6 +184,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set buffer [port_buffer "scan_out\[$chain\]" "scan_out${chain}_buffer"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm X] connect $port_net
+    $buffer setDoNotTouch 1
 
     set first [lindex $registers 0 0]
     set last [lindex $registers end 0]
