@@ -12,10 +12,13 @@ set rules $platform/IHP_rcx_patterns.rules
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # Timing as sign-off reads it: one nominal extraction, with the capacitance spread to the maximum
-# at the slow corner and to the minimum at the fast one.
+# at the slow corner and to the minimum at the fast one. The nominal figures are kept as well,
+# because the repair rounds extract nominal wires and must aim past the spread.
 proc extracted_figures {name} {
     extract_parasitics -ext_model_file $::rules
     write_spef $::work/$name.spef
+    read_spef $::work/$name.spef
+    set nominal [slack_figures]
     foreach {corner factor} $::eco_capacitance {
         exec python3 [file join [file dirname $::constraints] .. handoff scale_spef.py] \
             $::work/$name.spef $::work/${name}_$corner.spef --capacitance $factor
@@ -26,6 +29,7 @@ proc extracted_figures {name} {
     dict set figures capacitances [sta::max_capacitance_violation_count]
     dict set figures fanouts [sta::max_fanout_violation_count]
     dict set figures cells [llength [$::block getInsts]]
+    dict set figures nominal $nominal
     return $figures
 }
 
@@ -86,9 +90,18 @@ if {![llength $left]} {
 puts "eco: left after routing: [join $left {, }]"
 
 # Repair rounds on extracted wires: repair, legalize, route the touched nets, extract again. The
-# fillers come out first, so that new and resized cells find room, and go back in afterwards.
+# rounds see nominal wires, so each margin takes in what the corner's spread cost before repair.
+# The fillers come out first, so that new and resized cells find room, and go back in afterwards.
+set nominal [dict get $before nominal]
+set setup_margin [expr {$eco_setup_margin + max(0.0, [dict get $nominal slow setup] - [dict get $before slow setup])}]
+set hold_margin $eco_hold_margin
+foreach corner {slow fast} {
+    set spread [expr {[dict get $nominal $corner hold] - [dict get $before $corner hold]}]
+    set hold_margin [expr {max($hold_margin, $eco_hold_margin + $spread)}]
+}
+puts [format "eco: repair aims at %.3f ns of setup and %.3f ns of hold on nominal wires" $setup_margin $hold_margin]
 remove_fillers
-repair_routed_timing -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
+repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin \
     -extract_args [list -ext_model_file $rules]
 filler_placement $filler_cells
 connect_supplies
