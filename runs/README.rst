@@ -6,7 +6,11 @@ One row for each run of the flow that decided something. Slack is at the slow co
 tree is built. Cell area is the standard-cell area after the stage, macros not included, and
 utilization counts cells and macros over the core. A dash means that the run did not reach a
 stage that gives the figure. Overflow is that of global routing against the adjusted
-capacity, and DRC counts the router's markers.
+capacity at the end of the stage, and DRC counts the router's markers. Run 06 was first
+recorded with 2 edges, the last printed congestion round. Its log's final congestion report
+shows none, and the stage stops on any overflow left. Run 05's figure stands as recorded,
+since its log was not kept. Run 07's slack is the final stage's own, because its sign-off was
+stopped; the other sign-off rows give sign-off's.
 
 ===  =======  =======  =========  ========  ========  =========  ========  ===  ===============  =====  ================================
 run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  cell area (um2)  util.  record
@@ -16,7 +20,9 @@ run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  
 03   ede65c9  5        placement  +0.786    0         --         --        --   525,182          57.8%  `03-placement-five-lanes.rst`_
 04   39ec432  5        placement  +0.798    0         --         --        --   526,165          57.8%  `04-equivalence-five-lanes.rst`_
 05   98155b3  5        sign-off   +1.184    0         +0.062     3 edges   0    550,796          58.9%  `05-first-full-pass.rst`_
-06   98155b3  5        sign-off   +1.064    0         +0.030     2 edges   0    549,266          58.9%  `06-signoff-pass.rst`_
+06   98155b3  5        sign-off   +1.064    0         +0.030     0 edges   0    549,266          58.9%  `06-signoff-pass.rst`_
+07   146569b  5        sign-off   +1.193    0         +0.086     0 edges   0    550,226          58.9%  `07-pin-timed-ring.rst`_
+08   fe8ef8b  5        sign-off   +0.795    0         +0.054     0 edges   0    553,866          59.1%  `08-signoff-current-lock.rst`_
 ===  =======  =======  =========  ========  ========  =========  ========  ===  ===============  =====  ================================
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
@@ -25,3 +31,5 @@ run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  
 .. _04-equivalence-five-lanes.rst: 04-equivalence-five-lanes.rst
 .. _05-first-full-pass.rst: 05-first-full-pass.rst
 .. _06-signoff-pass.rst: 06-signoff-pass.rst
+.. _07-pin-timed-ring.rst: 07-pin-timed-ring.rst
+.. _08-signoff-current-lock.rst: 08-signoff-current-lock.rst

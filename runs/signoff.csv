@@ -9,17 +9,17 @@ attock_pic,bench_load_start_ns,176516
 attock_pic,bench_window_cycles,6190
 attock_pic,bench_window_passes,3
 attock_pic,bench_windows_checked,3
-attock_pic,cell_area_um2,549266
+attock_pic,cell_area_um2,553866
 attock_pic,core_area_um2,2.22694e+06
 attock_pic,die_area_um2,2.26734e+06
 attock_pic,excepted_endpoints,417
 attock_pic,exceptions,15
-attock_pic,hold_slack_ns,0.030076
+attock_pic,hold_slack_ns,0.054253
 attock_pic,max_delays_ns,32.954
 attock_pic,period_ns,8.477
-attock_pic,power_mw,20.65
-attock_pic,setup_slack_ns,1.0637
+attock_pic,power_mw,20.7116
+attock_pic,setup_slack_ns,0.794661
 attock_pic,synth_cells,27879
 attock_pic,timed_endpoints,20101
 attock_pic,window_cycles_per_pass,2063.33
-attock_pic,wire_length_um,1.67667e+06
+attock_pic,wire_length_um,1.62874e+06
