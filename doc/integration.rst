@@ -5,34 +5,322 @@ Attock-PIC integration notes
 Attock-PIC is handed to chip integration as the hard macro ``attock_pic``. The baseband places
 four of them west to east in one row, ``attock_row``, one per receive chain, and the register
 ring runs through all four by abutment. These notes give what the chip team needs to place,
-connect, power and time that row. Ports, protocols and registers are in the Attock-PIC interface
-document.
+connect, power, clock and time that row. Ports, protocols, registers and what each reset does
+at the ports are in the Attock-PIC interface document, and the function behind them in the
+Attock-PIC specification.
 
-The figures below come from the routed database of the current layout run, which has not been
-through a whole sign-off run yet. They are rebuilt with the views, so the numbers in
-``build/handoff`` are the ones to use.
+Every figure below comes from run 08 unless it names another run. Run 08 is the layout of
+commit fe8ef8b, the hand-off views built from it and its whole sign-off run
+(``make signoff SIGNOFF_FLAGS=--record RUN=08``). Sign-off passed this layout. Each of its 31
+checks that had something to judge passed, including DRC, LVS and the fault runs. The own
+checks that follow the sign-off command passed as well: the four-state check, the latency and
+clock-gating checks, the scan shift simulation, the floorplan check and idle power. The
+hand-off checks (``make check-lef``, ``make check-models`` and ``make row-timing``) ran on the
+same layout in that run and passed.
 
-Views
+Outline and placement
+=====================
+
+The outline is 2,129.48 x 1,064.74 um, a block with its origin at the lower left corner. The
+four instances share one y and abut on their west and east edges with no gap, so instance k
+sits at x0 + 2,129.48 k and the row takes 8,517.92 x 1,064.74 um. Every instance is placed R0,
+because a mirrored instance would put its ring input on the east edge and the ring would no
+longer meet by abutment.
+
+Pins
+----
+
+Signal pins are 0.2 um wide and reach 0.72 um into the block from its edge. The north and south
+pins are on Metal2 at a pitch of 4.8 um, the west and east pins on Metal3 at a pitch of 4.2 um.
+Buses run from bit 0 upwards, in the order of the table, and the table gives the pin centres.
+
+=====  ====================================================  ======  ==========================
+edge   pins, in order                                        layer   centres, um
+=====  ====================================================  ======  ==========================
+north  ``s_axis_tdata[0]`` to ``[15]``, ``s_axis_tvalid``,   Metal2  x = 730.56 to 816.96
+       ``s_axis_tlast``, ``s_axis_tready``
+north  ``m_axis_tdata[0]`` to ``[15]``, ``m_axis_tvalid``,   Metal2  x = 1,308.00 to 1,404.00
+       ``m_axis_tlast``, ``m_axis_tready``, ``win_start``,
+       ``win_done``
+south  ``scan_in[0]`` to ``[7]``                             Metal2  x = 858.24 to 891.84
+south  ``fl_data[0]`` to ``[31]``, ``fl_valid``,             Metal2  x = 896.64 to 1,055.04
+       ``fl_ready``
+south  ``clk``                                               Metal2  x = 1,064.64
+south  ``rst_n``, ``ring_rst_n``, ``test_mode``,             Metal2  x = 1,074.24 to 1,088.64
+       ``scan_en``
+south  ``scan_out[0]`` to ``[7]``                            Metal2  x = 1,093.44 to 1,127.04
+west   ``ring_in_data[0]`` to ``[7]``, ``ring_in_frame``,    Metal3  y = 514.08 to 551.88
+       ``ring_in_clk``
+east   ``ring_out_data[0]`` to ``[7]``, ``ring_out_frame``,  Metal3  y = 514.08 to 551.88
+       ``ring_out_clk``
+=====  ====================================================  ======  ==========================
+
+The abstract carries the antenna data of every pin, gate area on the inputs and the driver's
+diffusion on the outputs, so a chip-level antenna check sees both halves of an abutted ring
+net. At the slow corner the views give 0.079 pF on ``ring_in_clk``, 0.008 to 0.012 pF on each
+``ring_in_data`` pin, 0.003 pF on ``ring_in_frame`` and 0.023 pF on ``clk``.
+
+Abutment
+--------
+
+Each east pin of the ring sits at exactly the offset of its west partner, on the same layer
+and with the same width, so the ``ring_out_*`` pins of instance k touch the ``ring_in_*`` pins
+of instance k+1 when the outlines abut, and the row needs no wire between the instances. The
+row's netlist step reads the abstract and stops if any pair fails to meet.
+
+=======================  ======================  ==============
+west pin                 east pin                centre y, um
+=======================  ======================  ==============
+``ring_in_data[0]``      ``ring_out_data[0]``    514.08
+``ring_in_data[k]``      ``ring_out_data[k]``    514.08 + 4.2 k
+``ring_in_data[7]``      ``ring_out_data[7]``    543.48
+``ring_in_frame``        ``ring_out_frame``      547.68
+``ring_in_clk``          ``ring_out_clk``        551.88
+=======================  ======================  ==============
+
+Supply
+======
+
+``VDD`` and ``VSS`` are the block's vertical TopMetal1 straps, 4 um wide, which run from
+y = 7.34 um to y = 1,058.62 um (ten ``VSS`` straps near the middle reach 0.41 um further at one
+or both ends). Each net repeats every 75 um, and the two nets alternate 37.5 um apart:
+
+=====  =======  ==========================================
+net    straps   left edge of strap n, um
+=====  =======  ==========================================
+VSS    29       22.03 + 75 n, up to 2,122.03
+VDD    28       59.53 + 75 n, up to 2,084.53
+=====  =======  ==========================================
+
+The strap pitch is not kept across an abutment, where the last ``VSS`` strap of one instance
+and the first of the next are 29.48 um apart. The chip's grid joins the straps from TopMetal2 with
+TopVia2 wherever its own straps cross them, and TopMetal2 is left free over the whole block for
+that grid and the chip's routing across the row. TopMetal1 is not free: the abstract obstructs
+it everywhere between the straps, as it obstructs Metal1 to Metal5 everywhere but at the signal
+pins.
+
+Inside the block the Metal1 rails reach the straps through via stacks of two columns of cuts,
+which keep Metal2 to Metal5 tracks open under each strap. Horizontal Metal5 straps over the six
+SRAMs join their Metal4 supply pins to TopMetal1. The block's static IR drop is limited to 2.5%
+of the supply per rail, measured from its TopMetal1 pins. Sign-off measured 0.10% on ``VDD``
+(1.25 mV) and 0.09% on ``VSS`` (1.04 mV) in run 08. The chip's drop down to TopMetal1 comes on
+top of this and needs its own share.
+
+Clocks
+======
+
+Every arc of the views counts from the clock pins, so the views carry the insertion delay of
+the block's own trees. The baseband's tree only has to bring ``clk`` to the four ``clk`` pins
+with equal arrival. The block's tree is built for at most 2.7 ns of insertion and 0.6 ns of
+skew at the slow corner. The table gives what the views hold for a rising edge with a sharp
+slope at the pin, with the mean over the registers from the block's own timing.
+
+=================  =========  =========  ========  ========  ===============  ====================
+corner             ``clk``    ``clk``    spread    ``clk``   ``ring_in_clk``  ``ring_in_clk`` to
+                   earliest   latest               mean      mean             ``ring_out_clk``
+=================  =========  =========  ========  ========  ===============  ====================
+slow_1p08V_125C    0.97 ns    1.40 ns    0.43 ns   1.33 ns   0.58 ns          0.86 ns
+typ_1p20V_25C      0.61 ns    0.88 ns    0.26 ns   0.84 ns   0.37 ns          0.53 ns
+fast_1p32V_m40C    0.41 ns    0.59 ns    0.18 ns   0.56 ns   0.26 ns          0.36 ns
+=================  =========  =========  ========  ========  ===============  ====================
+
+The layout's own measurement over every sink, with the 5% derate and the constraints'
+sg13g2_buf_8 driving the pin, gives 1.462 ns of insertion and 0.439 ns of spread at the slow
+corner and 0.583 ns and 0.173 ns at the fast corner, and sign-off's clock check passed. The
+earliest sinks are the SRAM clock pins, which the tree runs 0.32 to 0.40 ns ahead of their read
+registers. The port registers are clocked within 82 ps of the mean at the slow corner and 41 ps
+at the fast corner, against the 300 ps that the port budgets allow.
+
+The ring clock is forwarded, not balanced. ``ring_out_clk`` is a buffered copy of
+``ring_in_clk``, and each instance adds its own delay (the last column, at the pin's own load).
+Across the four instances ``ring_out_clk`` at the east end of the row trails ``ring_in_clk`` at
+the west end by about 4.8 ns at the slow corner, 2.9 ns at the typical and 1.9 ns at the fast.
+This costs no margin, because every ring port is timed against the clock at its own pin.
+
+Time the views with propagated clocks. With an ideal clock the timer takes each view's own
+insertion (its clock-tree-path arcs, about 1.3 ns for ``clk`` at the slow corner) off every
+arc, as it does at a register's clock pin.
+
+Port timing
+===========
+
+Port budgets
+------------
+
+The budgets are the interface document's. Those on ``clk`` count from the mean clock arrival
+at the block's registers, so the tree's insertion is not charged to them. The ring ports count
+from the ring clock at their own pin. Every minimum is 0 ns. Drivers are sg13g2_buf_4
+(sg13g2_buf_8 on the clocks) and loads are 20 fF.
+
+==========================================  ==================================  ===============
+ports                                       clock and reference                 external delay
+==========================================  ==================================  ===============
+``s_axis_tdata``, ``s_axis_tvalid``,        ``clk``, mean arrival               3.8 ns in
+``s_axis_tlast``, ``m_axis_tready``,
+``win_start``
+``m_axis_tdata``, ``m_axis_tvalid``,        ``clk``, mean arrival               3.4 ns out
+``m_axis_tlast``, ``s_axis_tready``,
+``win_done``
+``fl_data``, ``fl_valid``                   ``clk``, mean arrival               4.2 ns in
+``fl_ready``                                ``clk``, mean arrival               4.2 ns out
+``scan_in[0]`` to ``[6]``, ``scan_out[0]``  ``clk``, mean arrival               3.39 ns (40%)
+to ``[6]``
+``scan_in[7]``, ``scan_out[7]``             ``ring_clk``, mean arrival          16 ns (40%)
+``ring_in_data``, ``ring_in_frame``         ``ring_in_clk`` at the pin          16 ns in
+``ring_out_data``, ``ring_out_frame``       ``ring_out_clk`` at the pin         16 ns out
+``rst_n``, ``ring_rst_n``                   asynchronous                        see Resets
+``test_mode``, ``scan_en``                  static, 0 in ``func``               none
+==========================================  ==================================  ===============
+
+In ``shift`` every port has 16 ns, 40% of the 25 MHz period, from the mean arrival of its
+clock, and the ring outputs are timed against ``ring_out_clk``.
+
+The chip times its side against the views, whose arcs count from the ``clk`` pin and hold the
+insertion. For example, the mean arrival is 1.33 ns after the edge at the pin at the slow
+corner, so an input that meets its 3.8 ns budget may arrive 5.1 ns after that edge, and an input
+with the 0 ns minimum must not change until 1.33 ns after it (0.56 ns at the fast corner).
+
+Ring timing at the pins
+-----------------------
+
+The ring is timed at the pins on both edges. The west inputs are budgeted against
+``ring_in_clk`` at the pin, and the layout pads their hold inside the block, behind the input
+buffers, so each instance meets the budget at its own pins. The east outputs are budgeted
+against ``ring_out_clk`` at the pin. Neighbours therefore compose without knowing each other's
+insertion. The views give the block's real window at a sharp edge with the pin's own load:
+
+=================  =============  =============  ==========================================
+corner             west setup,    west hold,     east outputs change after the falling
+                   data / frame   data / frame   edge of ``ring_out_clk``
+=================  =============  =============  ==========================================
+slow_1p08V_125C    0.93 / 2.40    -0.61 / -0.67  0.57 to 1.08 ns
+typ_1p20V_25C      0.56 / 1.48    -0.37 / -0.40  0.34 to 0.63 ns
+fast_1p32V_m40C    0.35 / 0.96    -0.23 / -0.26  0.22 to 0.38 ns
+=================  =============  =============  ==========================================
+
+Setup and hold are in ns against the rising edge of ``ring_in_clk``, and a negative hold means
+that the input may change that long before the edge. Ring data is captured on the rising edge
+and launched on the falling one, so an instance's outputs change about half a period after the
+rising edge at its east pins, far from both the setup and the hold of its neighbour. Note that
+this is outside the 0 to 16 ns of the input budget, which is the block's own target. The block
+takes it because its window is far wider than the budget, and the row's timing checks every
+link directly (see The row).
+
+The ring master drives the west pins of ``u_pic0``. A master that launches on the falling edge
+of the clock it sends, as every instance does, has about half a period of margin on both sides.
+A master that launches on the rising edge must not change its data before that edge reaches the
+pins. With the 0 ns minimum the west inputs keep 0.502, 0.283 and 0.158 ns of hold slack at the
+slow, typical and fast corners (see The row).
+
+Resets
+======
+
+Each clock domain has its own asynchronous active-low reset, ``rst_n`` for ``clk`` and
+``ring_rst_n`` for the ring clock. Both act at once when asserted and are released through a
+two-flop synchronizer in their own domain, so the release may come at any time. Each instance
+synchronizes its own release, and the four instances of the row can leave reset one cycle
+apart. The constraints bound the path from each reset pin to its synchronizer by one compute
+period (8.477 ns) and state no hold for it. The views give the recovery at the synchronizers as
+a setup arc and no hold arc. In ``shift`` the synchronizers are bypassed and the resets act
+straight from the pins.
+
+A reset of one domain alone leaves the other running:
+
+* With ``rst_n`` low, ``s_axis_tready``, ``fl_ready``, ``m_axis_tvalid`` and ``win_done`` are
+  low and a window being captured or processed is lost. The ring keeps forwarding. Ring reads
+  of compute registers return 0xDEADDEAD with DROPPED, writes are answered with DROPPED, and
+  ``RING_STATUS.COMPUTE_RESET`` reads 1.
+* With ``ring_rst_n`` low, the instance neither parses nor forwards, and its ``ring_out_data``
+  and ``ring_out_frame`` are low. ``ring_out_clk`` keeps running, because it is a buffered copy
+  of ``ring_in_clk``. A frame passing through is cut short for every instance east of it, and
+  those instances treat it as a short frame. Processing, capture, output and the finger link go
+  on.
+
+The Attock-PIC interface document (Resets) gives the outcome of an access in flight and of one
+in the first cycle after each release.
+
+Test
+====
+
+``test_mode`` and ``scan_en`` are static. Both are 0 in ``func``. In ``shift`` both are 1, both
+clocks run at 25 MHz from the tester, every clock gate is transparent through its test enable,
+the resets come straight from their pins, and the SRAM enables are held low so the macros keep
+their contents.
+
+The block has full scan in eight chains, stitched by placement. Chains 0 to 6 are on ``clk``,
+chain 7 is on the ring clock with its nine falling-edge flops first, so it shifts one bit a
+cycle without a lockup latch. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
+
+=======  =================  ======
+chain    clock              flops
+=======  =================  ======
+0        ``clk``            526
+1        ``clk``            526
+2        ``clk``            527
+3        ``clk``            526
+4        ``clk``            527
+5        ``clk``            526
+6        ``clk``            527
+7        ``ring_in_clk``    298
+all                         3,983
+=======  =================  ======
+
+In the row every instance keeps its own eight chains on its own scan ports, and the chip joins
+or selects them. Chain 7 of instance k is clocked by the ring clock that instances 0 to k-1
+forward, so the tester's ring clock reaches the east instances with the delays of the Clocks
+section.
+
+Power
 =====
+
+Power is taken on the testbench's workload (three 12-path windows back to back with finger
+traffic) and on the idle stretch that follows it, at the typical corner. The full-load and
+idle figures come from the idle-power check of run 08 on the final netlist, and the last row
+from sign-off's own power check, which takes the extracted wires and the whole workload. Both
+passed.
+
+=======================================  ==============  ========  ========
+figure                                   standard cells  SRAMs     total
+=======================================  ==============  ========  ========
+full load, during the workload           21.10 mW        8.05 mW   29.15 mW
+idle, after the workload                 0.887 mW        0.002 mW  0.888 mW
+workload, sign-off power check           15.94 mW        4.77 mW   20.71 mW
+=======================================  ==============  ========  ========
+
+The standard-cell idle power is 4.2% of full load, against the specification's limit of 15%,
+because the root clock gate stops the whole gated tree while the block waits. The load and idle
+figures take their wires from the placement. None of the figures includes glitch power,
+because the activity comes from simulations without cell delays. The figures are for one
+instance, and the row draws four times as much.
+
+Hand-off views
+==============
 
 ``make handoff`` writes every view into ``build/handoff``. All of them are taken from one copy
 of the routed database, and the GDS is accepted only if the flow's final DEF is the layout of
-that copy, so a layout run that ends in the meantime cannot mix two layouts.
+that copy, so a layout run that ends in the meantime cannot mix two layouts. The target ends
+with the manifest, which records the run named by ``RUN`` (``make handoff RUN=08``), and the
+abstract check.
 
-==============================  ==================================================================
-file                            contents
-==============================  ==================================================================
-``attock_pic.gds``              layout with the cells and the six SRAMs merged
-``attock_pic.lef``              abstract: size, pins with their antenna data, obstructions,
-                                supply pins on TopMetal1
-``attock_pic.v``                netlist of the routed block, fill cells included
-``attock_pic.sdc``              functional constraints as timed on the routed block, port budgets
-                                resolved against a register clock pin, without driving cells
-``attock_pic_CORNER.lib``       timing view, one cell ``attock_pic`` in library
-                                ``attock_pic_CORNER``
-``attock_pic_CORNER.spef``      parasitics of the routed block at that corner
-``attock_row.v``                netlist of the four-instance row, described below
-==============================  ==================================================================
+================================  ================================================================
+file                              contents
+================================  ================================================================
+``attock_pic.gds``                layout with the cells and the six SRAMs merged
+``attock_pic.lef``                abstract: size, pins with their antenna data, Metal1 to Metal5
+                                  obstructed but for the signal pins, TopMetal1 obstructed but
+                                  for the ``VDD`` and ``VSS`` straps, nothing on TopMetal2
+``attock_pic.v``                  netlist of the routed block, fill cells included
+``attock_pic_func.sdc``           functional constraints as timed on the routed block, port
+                                  budgets resolved against a register clock pin, without driving
+                                  cells
+``attock_pic_shift.sdc``          scan-shift constraints, written the same way
+``attock_pic_CORNER.lib``         timing view, one cell ``attock_pic`` in library
+                                  ``attock_pic_CORNER``
+``attock_pic_CORNER.spef``        parasitics of the routed block at that corner
+``attock_row.v``                  netlist of the four-instance row, described below
+``manifest.json``                 every file above with its view, corner or mode, size and
+                                  SHA-256, the commit, the run name and whether the tree was clean
+================================  ================================================================
 
 ==================  ========================  ========================  ==========================
 corner              standard cells            SRAMs                     wire capacitance
@@ -47,76 +335,26 @@ are the nominal extraction with every ground and coupling capacitance scaled by 
 which is how the sign-off timing spreads the corners and about the spread of the kit's maximum
 and minimum rule sets. Resistance stays nominal at all three corners.
 
-Outline and pins
-================
+``make check-lef`` holds the abstract to the routed DEF of the same database: the outline, every
+signal pin's position, layer and edge, each ring pair's offset, the supply pins against the
+TopMetal1 straps, Metal1 to Metal5 closed over the die but for the pins, every pin free of its
+layer's obstructions, and nothing above TopMetal1. On run 08 it passed 254 of 254 checks over
+115 signal pins and 10 ring pairs.
 
-The outline is 2,130.44 x 1,065.22 um. Every instance is placed R0, because a mirrored instance
-would put its ring input on the east edge and the ring would no longer meet by abutment. Signal pins
-are 0.2 um wide and 0.72 um deep, on a 4.8 um pitch along the north and south edges and a
-4.2 um pitch along the west and east edges. The table gives the pin centres.
+The abstract and the three Liberty views are also kept in the repository, in ``views/``, as the
+release copies. ``make views`` copies them from ``build/handoff`` only after ``check-lef`` and
+``check-models`` pass, and the sign-off run holds them to the views that it has just rebuilt
+(the abstract byte for byte, the Liberty figures within 1%). The copies of commit fe8ef8b are
+those of run 08, and the sign-off run of run 08 passed this check on 4 of 4 items.
 
-=====  ============================================  ======  ========================
-edge   pins                                          layer   centres, um
-=====  ============================================  ======  ========================
-north  ``s_axis_tdata``, ``_tvalid``, ``_tlast``,    Metal2  x = 730.56 to 816.96
-       ``_tready``
-north  ``m_axis_tdata``, ``_tvalid``, ``_tlast``,    Metal2  x = 1,308.48 to 1,404.48
-       ``_tready``, ``win_start``, ``win_done``
-south  ``scan_in``                                   Metal2  x = 858.72 to 892.32
-south  ``fl_data``, ``fl_valid``, ``fl_ready``       Metal2  x = 897.12 to 1,055.52
-south  ``clk``, ``rst_n``, ``ring_rst_n``,           Metal2  x = 1,065.12 to 1,089.12
-       ``test_mode``, ``scan_en``
-south  ``scan_out``                                  Metal2  x = 1,093.92 to 1,127.52
-west   ``ring_in_data``, ``_frame``, ``_clk``        Metal3  y = 514.08 to 551.88
-east   ``ring_out_data``, ``_frame``, ``_clk``       Metal3  y = 514.08 to 551.88
-=====  ============================================  ======  ========================
-
-Abutment
---------
-
-Each east pin of the ring sits at exactly the height of its west partner, so instance k's
-``ring_out_*`` pins touch instance k+1's ``ring_in_*`` pins when the outlines abut, and the row
-needs no wire between the instances. The row's netlist step reads the abstract and stops if any
-pair fails to meet on the same layer and span.
-
-=======================  ======================  ============
-west pin                 east pin                centre y, um
-=======================  ======================  ============
-``ring_in_data[0]``      ``ring_out_data[0]``    514.08
-``ring_in_data[k]``      ``ring_out_data[k]``    514.08 + 4.2 k
-``ring_in_data[7]``      ``ring_out_data[7]``    543.48
-``ring_in_frame``        ``ring_out_frame``      547.68
-``ring_in_clk``          ``ring_out_clk``        551.88
-=======================  ======================  ============
-
-The ring inputs load their driver heavily, because their wires run well into the block: the
-views give 0.242 pF on each ``ring_in_data`` pin and 0.101 pF on ``ring_in_clk`` at the slow
-corner, and the row's timing below includes it. The abstract carries the antenna areas of every
-pin, gate area on the inputs and the driver's diffusion on the outputs, so a chip-level antenna
-check sees both halves of an abutted ring net.
-
-Supply
-------
-
-``VDD`` and ``VSS`` are vertical TopMetal1 straps, 4 um wide, from y = 7.34 um to
-y = 1,058.62 um. Each net repeats every 75 um, and the two nets alternate 37.5 um apart:
-
-=====  =======  ==========================================
-net    straps   left edge of strap n, um
-=====  =======  ==========================================
-VSS    29       22.03 + 75 n, up to 2,122.03
-VDD    28       59.53 + 75 n, up to 2,084.53
-=====  =======  ==========================================
-
-The chip's grid joins them from TopMetal2 with TopVia2 wherever its straps cross. Below
-TopMetal1 the block's own grid (Metal5 straps and Metal1 rails) and its signals fill the
-outline, and the abstract obstructs Metal1 to Metal5 everywhere but at the pins. TopMetal1 is
-free between the straps, and TopMetal2 is free over the whole block for the chip's routing
-across the array. The block's static IR drop is budgeted at 2.5% per rail from these straps, so
-the chip's own drop down to TopMetal1 comes on top of it.
+The manifest of run 08 names commit eb0e262 with a tree that was not clean, because the views
+were built before the change to the scan stitching that it lists was committed (commit
+dae6669). The own checks at the end of the sign-off run rebuilt the engineering-change and
+final stages and most of the views at commit fe8ef8b, and every file still matches the checksum
+that the manifest records, so the files are those of that commit.
 
 Timing views
-============
+------------
 
 Each view is written in a session of its own, with only that corner's libraries and
 parasitics. With several corners loaded, the fast view would get the slow clock-to-output and
@@ -131,64 +369,32 @@ both as intended. Setup and hold arcs already contain the block's 5% derates on 
 behind the pin. At the top, derate the views' delay arcs like any cell and leave their
 constraint arcs at 1, which is what ``set_timing_derate`` does unless ``-cell_check`` is given.
 
-The resets are asynchronous inputs. The views state their recovery at the synchronizers as a
-setup arc, and have no hold arc for them, as the block's constraints declare none.
-
-Clock insertion
----------------
-
-Every arc counts from the clock pins, so the views carry the insertion delay of the block's own
-trees. The baseband's tree only has to deliver ``clk`` to the four ``clk`` pins with equal
-arrival. The block's trees are built for at most 2.7 ns of insertion and 0.6 ns of skew at the
-slow corner. The table gives what the views hold at a sharp edge on the pin, with the mean over
-the registers from the block's own timing.
-
-=================  =========  =========  ==========  ===============  ==========================
-corner             ``clk``    ``clk``    ``clk``     ``ring_in_clk``  ``ring_in_clk`` to
-                   earliest   latest     mean        mean             ``ring_out_clk``, no load
-=================  =========  =========  ==========  ===============  ==========================
-slow_1p08V_125C    0.91 ns    1.35 ns    1.26 ns     0.57 ns          0.76 ns
-typ_1p20V_25C      0.59 ns    0.85 ns    0.80 ns     0.38 ns          0.49 ns
-fast_1p32V_m40C    0.39 ns    0.57 ns    0.54 ns     0.27 ns          0.35 ns
-=================  =========  =========  ==========  ===============  ==========================
-
-The earliest ``clk`` sinks are the SRAM clock pins, which the tree runs about 0.3 ns ahead of
-their read registers. The ring clock is forwarded, not balanced, so each instance adds its own
-delay from ``ring_in_clk`` to ``ring_out_clk``, with its neighbour's 0.1 pF on the pin. Across
-the four instances of the row, ``ring_out_clk`` at the east end trails ``ring_in_clk`` at the
-west end by about 4.7 ns at the slow corner, 2.9 ns at the typical and 1.9 ns at the fast. Ring
-data leaves every instance on the falling edge and is captured on the rising one, so this
-delay costs no margin inside the row.
-
-Time the views with propagated clocks. With an ideal clock the timer takes each view's own
-insertion (its clock-tree-path arcs, about 1.3 ns for ``clk`` at the slow corner) off every
-arc, as it does at a register's clock pin.
-
 Model accuracy
 --------------
 
 ``make check-models`` holds every port arc of each view to the routed netlist with the same
-corner's SPEF (``handoff/compare_models.py``). Both are timed in OpenSTA under the same clocks,
-derates, case analysis and exceptions, each port at a zero delay against one clock at a time.
-An input is compared by the slack of each check behind it, an output by its arrival, for every
-clock edge, data transition, early and late, at two operating points: a 0.05 ns edge into a
-5 fF load, and a 0.25 ns edge into the block's 20 fF budget load. A difference over 100 ps, an
-arc of the view without a partner in the netlist, a path of the netlist without a partner in the
-view, or a session that does not finish fails the target.
+corner's SPEF. Both are timed under the same clocks, derates, case analysis and exceptions,
+each port at a zero delay against one clock at a time. An input is compared by the slack of
+each check behind it, an output by its arrival, for every clock edge, data transition, early
+and late, at two operating points: a 0.05 ns edge into a 5 fF load, and a 0.25 ns edge into
+the block's 20 fF budget load. A difference over 100 ps, an arc of the view without a partner
+in the netlist, a path of the netlist without a partner in the view, or a session that does not
+finish fails the target.
 
-=================  ========  =========  ================  ===================================
+=================  ========  =========  ================  =====================================
 corner             arcs      figures    worst difference  at
-=================  ========  =========  ================  ===================================
-slow_1p08V_125C    224       876        +70 ps            ``s_axis_tready`` late, rising,
-                                                          0.25 ns into 20 fF
-typ_1p20V_25C      224       876        +45 ps            the same
-fast_1p32V_m40C    224       876        +29 ps            the same
-=================  ========  =========  ================  ===================================
+=================  ========  =========  ================  =====================================
+slow_1p08V_125C    224       876        +70 ps            ``ring_out_data[7]`` late, rising
+                                                          after the falling edge of the ring
+                                                          clock, 0.25 ns into 20 fF
+typ_1p20V_25C      224       876        +47 ps            ``ring_out_data[6]``, the same
+fast_1p32V_m40C    224       876        +31 ps            ``ring_out_data[4]``, the same
+=================  ========  =========  ================  =====================================
 
-At an output a positive difference means that the view's arrival is the later, and at an
-input a negative one means that the view's slack is the smaller. The bounds on the reset
-inputs (``set_max_delay`` from the ports) stand in place of their checks, while the view
-states the checks themselves, so these bounds are left out of the comparison.
+At an output a positive difference means that the view's arrival is the later, and at an input
+a negative one means that the view's slack is the smaller. The bounds on the reset inputs
+(``set_max_delay`` from the ports) stand in place of their checks, while the view states the
+checks themselves, so these bounds are left out of the comparison.
 
 The row
 =======
@@ -196,7 +402,7 @@ The row
 ``make row-timing`` builds ``attock_row`` from the hand-off views and times it flat twice at
 each corner: once with the four instances as the Liberty view of that corner, and once as the
 routed netlist with each instance's SPEF read under its own path. The netlist
-(``build/handoff/attock_row.v``) is written by ``handoff/row.py`` from the abstract:
+(``build/handoff/attock_row.v``) is written from the abstract:
 
 * ``u_pic0`` to ``u_pic3`` sit west to east.
 * The ``ring_out_*`` pins of instance k drive the ``ring_in_*`` pins of instance k+1 over wires
@@ -206,88 +412,100 @@ routed netlist with each instance's SPEF read under its own path. The netlist
 * Every other port of instance k is a row port with the suffix ``_k`` (``clk_2``,
   ``s_axis_tdata_3``).
 
-The row's constraints (``handoff/row.sdc``) follow the block's. ``clk`` is one clock with the
-four ``clk_k`` ports as its sources, ``ring_clk`` enters at ``ring_in_clk``, and ``ring_out_clk``
-is generated on the east port from it. Every instance gets the block's port budgets, drivers,
-loads, case analysis and crossing bounds, with the same uncertainties and 5% derates. The row
-has no registers of its own to take a mean clock arrival from, so its budgets count from the
-clock edge at the row's pins, alike in both timings. This charges the first instance's ring
-insertion to the west input's hold, which the block's own constraints count from the mean
-arrival instead.
+The row's constraints follow the block's. ``clk`` is one clock with the four ``clk_k`` ports as
+its sources, ``ring_clk`` enters at ``ring_in_clk``, and ``ring_out_clk`` is generated on the
+east port from it. Every instance gets the block's port budgets, drivers, loads, case analysis
+and crossing bounds, with the same uncertainties and 5% derates. The ring budgets count from the
+ring clock at the row's pins, as in the block. The ``clk`` budgets count from the edge at the
+``clk_k`` pins, because the row has no registers of its own to take a mean arrival from, so they
+are charged with the instances' insertion in both timings.
 
 The ring paths are those through any ring pin of an instance: from the west ports into
-``u_pic0``, from each instance into the next, and from ``u_pic3`` to the east ports.
+``u_pic0``, from each instance into the next, and from ``u_pic3`` to the east ports. The target
+fails where the two timings of any part differ by more than 100 ps, where a part is timed in
+only one of them, or where any part has negative slack. Results of run 08, worst over the whole
+row:
 
-===============  =====  =========  =========  ==========  ==========================
-corner           check  views      netlists   difference  worst path
-===============  =====  =========  =========  ==========  ==========================
-slow_1p08V_125C  setup  3.185 ns   3.221 ns   -36 ps      east, ``ring_out_data[1]``
-slow_1p08V_125C  hold   0.048 ns   0.073 ns   -25 ps      west, ``ring_in_frame``
-typ_1p20V_25C    setup  3.459 ns   3.482 ns   -23 ps      east
-typ_1p20V_25C    hold   -0.043 ns  -0.019 ns  -24 ps      west
-fast_1p32V_m40C  setup  3.554 ns   3.568 ns   -14 ps      east
-fast_1p32V_m40C  hold   -0.082 ns  -0.060 ns  -22 ps      west
-===============  =====  =========  =========  ==========  ==========================
+===============  =====  =========  =========  ==========  ====================================
+corner           check  views      netlists   difference  worst part
+===============  =====  =========  =========  ==========  ====================================
+slow_1p08V_125C  setup  2.809 ns   2.884 ns   -75 ps      east, ``ring_out_data[0]``
+slow_1p08V_125C  hold   0.502 ns   0.516 ns   -14 ps      west, ``ring_in_data[5]``
+typ_1p20V_25C    setup  3.226 ns   3.279 ns   -53 ps      east, ``ring_out_data[0]``
+typ_1p20V_25C    hold   0.283 ns   0.296 ns   -14 ps      west, ``ring_in_data[5]``
+fast_1p32V_m40C  setup  3.405 ns   3.443 ns   -38 ps      east, ``ring_out_data[0]``
+fast_1p32V_m40C  hold   0.158 ns   0.171 ns   -12 ps      west, ``ring_in_data[5]``
+===============  =====  =========  =========  ==========  ====================================
 
-The two timings agree within 100 ps at every corner, on the worst ring path and on each part
-of the ring alone. The largest part difference is on the links between instances, where the
-views read setup 46 to 81 ps short. About 30 ps of that at the slow corner is the credit for
-the clock path that launch and capture share inside the launching instance, which the flat
-timing gives back and the views cannot see. The rest is split between the driving view's
-clock-to-output into its neighbour's pin and the receiving view's setup arc, each a few tens
-of picoseconds on the safe side.
-
-The negative hold at the west end at the typical and fast corners comes from the row's budget
-at the pins, not from the block. Counted from the mean arrival, as the block's constraints
-count it, the same path gains the first instance's mean ring insertion (0.38 ns at the typical
-corner, 0.27 ns at the fast). In the baseband the ring master launches on the falling edge as
-every instance does, which leaves half a ring period of hold margin.
+The links between instances have 16.65 to 18.64 ns of setup slack and at least 20.15 ns of hold
+slack at every corner, and the west inputs have at least 21.39 ns of setup slack. The two timings
+agree within 100 ps at every corner on every part. The largest differences are on the links,
+where the views read setup 46 to 89 ps short, and the largest of all is 89 ps at the slow corner
+from ``u_pic1`` to ``u_pic2``. On the first link at the slow corner, 50 ps of the 84 ps is the
+credit for the clock path that launch and capture share inside ``u_pic0``, which the flat timing
+gives back and the views cannot see. The rest lies in the driving view's clock-to-output and
+the receiving view's setup arc, and the views err on the safe side.
 
 Each instance's SPEF holds only its own half of a net that crosses the abutment or a row port,
 and the flat timing joins the halves at the abutted pin. A timer that annotates an instance's
-SPEF only on nets driven inside that instance loses the receiving half. OpenSTA's own flat run
-of the row read 0.003 pF in place of 0.2 pF on the west net of ``ring_in_data[2]``, and a west
-hold 200 ps shorter, so the figures above come from a timer that joins them.
+SPEF only on nets driven inside that instance loses the receiving half of every ring net and
+reads the hold at the west end short, so the figures above come from a timer that joins them.
 
 Checks and how they fail
 ========================
 
-Each target fails on a check that cannot run, and each was seen to fail once on a bad input.
+Each target fails on a check that cannot run. Each also has a fault in the hand-off part of
+the sign-off configuration, which the sign-off run plants in a copy of the built views and
+expects the target to fail on:
 
-``make handoff`` stops on a session that stops, on driving cells left in the constraints of
-the views, on a flow DEF that is not the layout of the copied database, and, at the row's
-netlist, on ring pins that do not meet. A copy of the abstract with ``ring_out_data[1]`` moved
-up by 0.42 um gave::
+================  ===============================================  ================================
+target            fault                                            expected message
+================  ===============================================  ================================
+``check-lef``     ``ring_out_data[1]`` moved up by 0.42 um in the  ``CHECK lef FAIL``
+                  abstract
+``check-models``  clock-to-output of ``m_axis_tvalid`` 20% late    ``models: slow_1p08V_125C:
+                  in the slow view                                 FAIL``
+``row-timing``    ring outputs of the slow view 20% late, with     the models and the netlists
+                  the netlists as routed                           disagree on the ring
+================  ===============================================  ================================
+
+In run 08 the sign-off run planted the faults of ``check-lef`` and ``row-timing``, and both
+targets failed with the expected message. The fault of ``check-models`` is planted only in a
+release run, so it has not been seen to fail on the run-08 views. The row's netlist step alone
+was also run on a copy of the run-08 abstract with ``ring_out_data[1]`` moved up by 0.42 um,
+and it stopped as it should::
 
     row: ring_in_data[1] [('Metal3', 518.18, 518.38)] and ring_out_data[1] [('Metal3', 518.6, 518.8)] do not meet
     row: attock_pic does not abut west to east
 
-``make check-models`` fails on a figure more than 100 ps off, an arc or a path without a
-partner, and a session that does not finish or warns about the constraints. A copy of the slow
-view with its late rising ``m_axis_tvalid`` arc raised by 200 ps gave::
-
-    models: slow_1p08V_125C: m_axis_tvalid max clk rise-edge rise at 0.25 ns, 0.02 pF: model 2.417 ns, netlist 2.199 ns, +218 ps
-    models: slow_1p08V_125C: FAIL, 2 faults
-
-The same view without the hold arc of ``ring_in_frame`` gave four "missing in the model" faults,
-and a SPEF that did not exist ended the run with "cannot compare".
-
-``make row-timing`` fails where the two timings of any part of the ring differ by more than
-100 ps, or where a part is timed in only one of them. A copy of the slow view with its late
-``ring_out_data[1]`` arc raised by 200 ps gave::
-
-    slow_1p08V_125C  ring      setup  2.975      3.221        -246           over 100 ps
-    slow_1p08V_125C  link0to1  setup  17.586     17.873       -287           over 100 ps
+``make handoff`` also stops on a session that stops, on driving cells left in the constraints
+of the views, and on a flow DEF that is not the layout of the copied database.
 
 What the views do not cover
 ===========================
 
-* Scan shift. The views hold functional timing only, with ``test_mode`` and ``scan_en`` at 0.
-  A shift-mode view would be written the same way from the shift constraints.
+* The release faults. Run 08 was not a release run, so the two faults that are planted only
+  in a release run were not run on it. These are the late clock-to-output in the slow view for
+  ``check-models`` and the root clock gate held open for the idle-power check.
+* SRAM internals. DRC and LVS take the kit's two SRAM macros as black boxes.
+* Full equivalence. Sign-off compares the routed netlist with the RTL only with ``scan_en`` and
+  ``test_mode`` at 0, so the scan paths are not compared. Of its 13,478 compare points, 418
+  rest on 64 random runs of 20,000 cycles rather than on a proof.
+* Metal fill and the density rules. The flow has no fill step and the sign-off DRC leaves the
+  density rules out, so the block has no fill and its density was not checked. The abstract
+  obstructs Metal1 to TopMetal1 over the whole block, so the chip's fill cannot reach inside it
+  either.
+* ATPG. No pattern set has been generated, because the flow has no ATPG step. The chains are
+  checked only by the scan shift simulation, which flushes every chain.
+* Scan shift timing. The views describe functional timing only. ``attock_pic_shift.sdc`` is
+  delivered for timing shift on the netlist with its SPEF, and the row was not timed in shift.
 * Noise and crosstalk. Couplings are kept in the SPEF but timed as grounded capacitance.
-* Power. There is no power view, and the row's IR drop depends on the chip's grid above
-  TopMetal1.
-* The row's layout. There is no row GDS, so DRC across the abutment and the antenna ratio of
-  the joined ring nets are not checked at the row level.
-* Sign-off. The block has not passed a whole sign-off run, so the views are those of the
-  current layout, not of a signed-off one.
+* Power views. The Liberty views carry no power data, and the row's IR drop depends on the
+  chip's grid above TopMetal1.
+* The row's layout. There is no row GDS, so DRC across the abutment and the antenna ratio of the
+  joined ring nets are not checked at the row level.
+* The row's other ports. The row's timing reports the ring alone. Its ``clk`` ports are timed
+  with equal arrival at the four pins, so the baseband's own tree and its skew between the
+  instances are not included.
+* The abstract check. ``make check-lef`` does not judge the TopMetal1 obstruction between the
+  straps or the antenna data of the pins.

@@ -98,6 +98,11 @@ The fast hold slack of +0.054 ns is still the thinnest figure of the run, though
 06's +0.030 ns. No other figure is closer to its limit: the shift mode's fast hold is +0.080 ns and
 the port skew 92 ps against 300.
 
+The engineering-change stage's margins changed while this run was in its sign-off (commit
+eb7ed78), so the own checks' make calls ran the eco and final stages again. Both found the same
+inputs' layout, the eco stage again had nothing to repair, and the final netlist, DEF and the
+hand-off files came out identical to those that sign-off had read (same checksums).
+
 Not run or not covered: metal fill and the density rules, and a scan ATPG pattern set. The
 mutant check still leaves its two survivors (see the testbench notes), and the release-only faults
 did not run here.
