@@ -23,6 +23,7 @@ run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  
 06   98155b3  5        sign-off   +1.064    0         +0.030     0 edges   0    549,266          58.9%  `06-signoff-pass.rst`_
 07   146569b  5        sign-off   +1.193    0         +0.086     0 edges   0    550,226          58.9%  `07-pin-timed-ring.rst`_
 08   fe8ef8b  5        sign-off   +0.795    0         +0.054     0 edges   0    553,866          59.1%  `08-signoff-current-lock.rst`_
+09   105f57d  5        release    +0.795    0         +0.054     0 edges   0    553,866          59.1%  `09-release.rst`_
 ===  =======  =======  =========  ========  ========  =========  ========  ===  ===============  =====  ================================
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
@@ -33,3 +34,4 @@ run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  
 .. _06-signoff-pass.rst: 06-signoff-pass.rst
 .. _07-pin-timed-ring.rst: 07-pin-timed-ring.rst
 .. _08-signoff-current-lock.rst: 08-signoff-current-lock.rst
+.. _09-release.rst: 09-release.rst
