@@ -206,10 +206,8 @@ module clock_control_tb;
     end
   end
 
-  task automatic ring_access(input bit write, input logic [7:0] address, input logic [31:0] data,
-                             input logic [31:0] expected);
-    logic [7:0] frame [8];
-    frame = '{8'h00, {7'd0, write}, address, data[7:0], data[15:8], data[23:16], data[31:24], 8'h00};
+  // Sends one frame and waits until the node's answer or forwarded copy has left.
+  task automatic send_frame(input logic [7:0] frame [8]);
     received.delete();
     foreach (frame[index]) begin
       @(negedge ring_clk);
@@ -219,6 +217,13 @@ module clock_control_tb;
     @(negedge ring_clk);
     ring_in_frame = 1'b0;
     repeat (RING_DELAY + 2) @(negedge ring_clk);
+  endtask
+
+  task automatic ring_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                             input logic [31:0] expected);
+    logic [7:0] frame [8];
+    frame = '{8'h00, {7'd0, write}, address, data[7:0], data[15:8], data[23:16], data[31:24], 8'h00};
+    send_frame(frame);
     if (received.size() != 8 || received[7] != 8'h01
         || (!write && {received[6], received[5], received[4], received[3]} != expected)) begin
       $display("ring %s of %h: answer %p", write ? "write" : "read", address, received);
@@ -231,15 +236,7 @@ module clock_control_tb;
     logic [7:0] frame [8];
     bit forwarded;
     frame = '{{1'b0, count}, 8'h01, address, 8'h5A, 8'hA5, 8'h0F, 8'hF0, 8'h00};
-    received.delete();
-    foreach (frame[index]) begin
-      @(negedge ring_clk);
-      ring_in_frame = 1'b1;
-      ring_in_data = frame[index];
-    end
-    @(negedge ring_clk);
-    ring_in_frame = 1'b0;
-    repeat (RING_DELAY + 2) @(negedge ring_clk);
+    send_frame(frame);
     forwarded = received.size() == 8 && received[0] == {1'b0, count - 7'd1};
     for (int index = 1; index < 8 && forwarded; index++) begin
       forwarded = received[index] == frame[index];
