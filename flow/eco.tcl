@@ -61,11 +61,32 @@ set before [extracted_figures before]
 set left [violations $before]
 endpoint_reports eco_before
 
+# Violations in a report of the router's checker.
+proc router_violations {report} {
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+    return $count
+}
+set routed_drc [router_violations $reports/route_drc_final.rpt]
+set routed_antennas [check_antennas]
+
 set record [open $reports/eco.txt w]
 puts $record [format "%-28s %12s %12s" figure before after]
 proc record_row {label before after} {
     puts $::record [format "%-28s %12s %12s" $label $before $after]
     puts [format "eco: %-28s %12s %12s" $label $before $after]
+}
+
+# Figures before and after, or before alone with the after column left unchanged.
+proc record_figures {before {after {}}} {
+    foreach {label key} {"setup slow (ns)" {slow setup} "hold slow (ns)" {slow hold} "hold fast (ns)" {fast hold}} {
+        record_row $label [format %.3f [dict get $before {*}$key]] \
+            [expr {$after eq {} ? "unchanged" : [format %.3f [dict get $after {*}$key]]}]
+    }
+    foreach key {slews capacitances fanouts cells} {
+        record_row $key [dict get $before $key] [expr {$after eq {} ? "unchanged" : [dict get $after $key]}]
+    }
 }
 
 if {![llength $left]} {
@@ -74,12 +95,9 @@ if {![llength $left]} {
     foreach kind {odb def v} {
         file copy -force $flow_dir/route.$kind $flow_dir/eco.$kind
     }
-    foreach {label key} {"setup slow (ns)" {slow setup} "hold slow (ns)" {slow hold} "hold fast (ns)" {fast hold}} {
-        record_row $label [format %.3f [dict get $before {*}$key]] unchanged
-    }
-    foreach key {slews capacitances fanouts cells} {
-        record_row "$key" [dict get $before $key] unchanged
-    }
+    record_figures $before
+    record_row "router violations" $routed_drc unchanged
+    record_row "antenna nets" $routed_antennas unchanged
     puts $record "nothing left to repair; the routed database is passed on unchanged"
     close $record
     puts "eco: nothing left to repair; the routed database is passed on unchanged"
@@ -110,9 +128,7 @@ check_placement
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 detailed_route -check_only -output_drc $reports/eco_drc_final.rpt
-set file [open $reports/eco_drc_final.rpt]
-set drc [regexp -all -line {^\s*violation type} [read $file]]
-close $file
+set drc [router_violations $reports/eco_drc_final.rpt]
 set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
 
 # The database is written ahead of the second extraction, as in the final stage.
@@ -120,14 +136,9 @@ save_stage eco
 
 set after [extracted_figures after]
 endpoint_reports eco_after
-foreach {label key} {"setup slow (ns)" {slow setup} "hold slow (ns)" {slow hold} "hold fast (ns)" {fast hold}} {
-    record_row $label [format %.3f [dict get $before {*}$key]] [format %.3f [dict get $after {*}$key]]
-}
-foreach key {slews capacitances fanouts cells} {
-    record_row "$key" [dict get $before $key] [dict get $after $key]
-}
-record_row "router violations" 0 $drc
-record_row "antenna nets" 0 $antennas
+record_figures $before $after
+record_row "router violations" $routed_drc $drc
+record_row "antenna nets" $routed_antennas $antennas
 set still [violations $after]
 puts $record "left after repair: [expr {[llength $still] ? [join $still {, }] : {none}}]"
 close $record
