@@ -135,6 +135,10 @@ word with a path index of 12 to 15 is accepted and dropped, and counts in
 ``ERRORS.BAD_PATH_SYMBOLS``. Finger words are accepted at the same rate while a window is
 processed. They change the current estimates, never those of the running window.
 
+From release 1.1 a clearing write to ``PATHn`` (another PN_OFFSET, or a DELAY more than 8 away
+from the shadow's) sets path n's estimate to 0 on the edge that writes the shadow entry, and the
+path's later words filter from 0 (the specification, Clearing writes).
+
 Register ring
 =============
 
@@ -355,6 +359,24 @@ cycle of the 2,048th beat                                   after its last beat)
                                                             the window is processed
 ``tlast`` on beat k < 2,048, or missing on the 2,048th      discarded and counted as in Sample input
 finger word with path index 12 to 15                        accepted, dropped, ``BAD_PATH_SYMBOLS`` + 1
+clearing write to ``PATHn`` (release 1.1)                   path n's state is 0 after the edge that writes the shadow entry.
+                                                            A write that keeps PN_OFFSET and moves DELAY by at most 8, or
+                                                            changes only ENABLE, keeps the state
+clearing write to ``PATHn`` on the edge on which a finger   the word is dropped, and path n's state is 0 after the edge. Its
+word of path n updates (release 1.1)                        next word filters from 0
+clearing write to ``PATHn`` on the edge on which a finger   the other path's word updates that path as before
+word of another path updates (release 1.1)
+clearing write to ``PATHn`` executed one edge before the    that window takes the new entry and estimate 0 for path n
+cycle that copies the window set (release 1.1)
+clearing write to ``PATHn`` executed in the cycle that      that window takes the old entry and the old estimate, the next
+copies the window set (release 1.1)                         window the new entry and the estimate filtered from 0
+clearing write to ``PATHn`` executed one edge after the     that window keeps the old entry and the old estimate, copied on
+cycle that copies the window set (release 1.1)              the edge before, and the next window takes the new ones
+``rst_n`` asserted during a write to ``PATHn``              the reset sets every state and shadow entry to 0 whether or not
+(release 1.1)                                               the write was executed, and the access is answered as below
+access in the first cycle after ``rst_n``'s release         executed as any other once the mailbox starts it; a write to
+(release 1.1)                                               ``PATHn`` is compared with the reset entry (0), and clearing a
+                                                            state of 0 leaves it 0
 write to ``ERRORS`` executed in the cycle in which a        the clear takes the old count and the new event is kept, so that
 counter increments                                          counter reads 1 afterwards. The other counters read 0
 write to ``RING_STATUS`` in the ring cycle in which an      the same rule: DROPPED reads 1 afterwards

@@ -296,6 +296,36 @@ only the time constant. For example, a path settled on x = 3,200 at k = 2 holds 
 e = 199, and after a change to k = 5 the estimate stays 199 (a state that kept y · 2^k would
 drop to 25). A symbol with path index 12 to 15 is accepted, dropped and counted.
 
+Clearing writes (release 1.1)
+-----------------------------
+
+Release 1.1 clears a path's state when software gives its slot to another pilot or another
+ray. A clearing write is an executed ring write to ``PATHn`` (n = 0 to 11) whose PN_OFFSET
+differs from that of the shadow ``PATHn``, or whose DELAY differs from the shadow's by more
+than 8 (one chip) in either direction, both DELAY values read as unsigned numbers with no
+wrap. The finger bank resolves rays one chip apart and tracking moves a ray in eighths, so a
+step of more than one chip moves the slot to another ray, even of the same pilot.
+
+* A clearing write sets both components of path n's state S to 0 on the edge that writes the
+  shadow ``PATHn``. Path n's estimate then reads 0 until its next symbol.
+* A write that keeps PN_OFFSET and moves DELAY by at most 8 (tracking) keeps S, and so does a
+  write of the same entry.
+* ENABLE takes no part. A path disabled and enabled again with the same PN_OFFSET and DELAY
+  keeps the estimate that its symbols have kept up, and a path written while disabled with a
+  new pilot is cleared by that write and trained by its symbols from then on.
+* A finger symbol of path n whose update falls on the clearing edge is dropped, and later
+  symbols of path n filter from S = 0. A symbol of another path on that edge updates as before.
+* The shadow table and the estimates are copied into the window set on the same edge, so a
+  window that takes the new entry takes the estimate filtered from 0, and one that takes the old
+  entry takes the old estimate. A clearing write executed on the edge of the accepted
+  ``win_start`` (take_window) leaves that window the old entry and the old estimate. The running
+  window is unaffected.
+* No register, field or port is added. The register map, the finger link and the throughput
+  are those of release 1.0.
+
+Release 1.0 keeps S across every write to ``PATHn``. The interface document gives the outcome
+of a clearing write against a symbol, a window start and a compute reset.
+
 Pipeline and throughput
 =======================
 
