@@ -4,8 +4,10 @@ Attock-PIC design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the
 plan. They worked concrete cases through it and reported the faults they could show, each with
-its failing case. A second review of the plan added DR-13 to DR-16. Every fix below is part of
-the specification and the interface document. Bench runs are named by their ``test=`` argument
+its failing case. A second review of the plan added DR-13 to DR-16, and the review of the
+release 1.1 change plan (clearing writes, delivered as an ECO on the routed release 1.0
+database) added DR-17 to DR-20. Every fix below is part of the specification and the interface
+document, or of the ECO's flow and sign-off configuration. Bench runs are named by their ``test=`` argument
 (case files in ``tests/cases``), and model tests by their file in ``model/tests``.
 
 .. list-table::
@@ -160,6 +162,49 @@ the specification and the interface document. Bench runs are named by their ``te
        ring cycle after the release), tb run test=edges (frames of 3, 6, 9 and 11 bytes),
        model test test_block.py
 
+   * - DR-17
+     - medium
+     - Each of the 504 state registers gets a new next-state function. Copying their fan-in
+       cones from the resynthesized netlist stops only at registers, so the whole shared update
+       (12:1 state select, subtract, shift and add, about 1,270 cells) is removed and about
+       1,950 cells are added, against a goal of 1,400.
+     - The ECO splices the change in at the release netlist's own nets, found by query: one gate
+       per state bit after the shared sum, the compare and decode, the terms into the per-path
+       clock-gate enables and the clear buffers. It copies no cone. Goal: at most 1,600 cells
+       added, none removed or moved.
+     - ECO sign-off (``signoff/attock_pic_eco1.toml``): frozen figures cells_added,
+       cells_removed and cells_moved against the goals, equivalence of the ECO netlist with the
+       resynthesized patched RTL, and the RTL check against the patched RTL (runs 10 and 11)
+   * - DR-18
+     - medium
+     - PATH3 tracks pilot A at DELAY 16 with e = (199, 0). Software moves the slot to another ray
+       of pilot A at DELAY 168 whose channel is (-60, 120). PN_OFFSET and ENABLE are unchanged,
+       so nothing is cleared, and the next windows regenerate the new ray with (199, 0), leaving
+       a residual of magnitude 285 against the ray's own 134.
+     - A write also clears when DELAY moves by more than 8 (one chip) either way. Tracking steps
+       of at most one chip keep the state.
+     - tb run test=eco1 (DELAY steps of +8 and -8 keep the state, +9 and -9 clear it, a
+       same-pilot ray move in mid-traffic), model test test_clearing.py
+   * - DR-19
+     - low
+     - Path 2 is settled at e = 199. Software disables it for one window and enables it again
+       with the same PN_OFFSET. A clear on the ENABLE rise throws the kept estimate away, so the
+       next window cancels nothing on path 2. A slot written disabled with a new pilot and
+       trained while off is cleared a second time when enabled.
+     - ENABLE has no effect on the state. A new pilot always brings a new PN_OFFSET, and DR-18
+       covers a new ray.
+     - tb run test=eco1 (disable and re-enable with the same entry keeps the state, a new pilot
+       written while disabled clears once and trains), model test test_clearing.py
+   * - DR-20
+     - low
+     - If the RTL needs one added flop, the frozen clock-tree check fails on the added sink, the
+       scan-shift check reads release 1.0's chain lengths and fails, and the specification's
+       balanced chains are one bit apart.
+     - An added flop is named under the frozen table's except with its reason, the scan lengths
+       are regenerated from the ECO netlist, and the specification's scan paragraph is amended.
+     - The ECO adds no flop, so the frozen clock tree is unchanged and no exception is listed.
+       The scan-shift check runs through every chain of the ECO netlist (runs 11 and 12)
+
 Two further cases were raised and need no change. With the full 2.7 ns of insertion charged to
 the launch clock an output port keeps only about 2 ns. Port budgets count from the mean clock
 arrival at the registers, so the insertion is not charged, and the port registers must be
@@ -168,3 +213,9 @@ about 5,000 cells and gains nothing at 12 paths, but it saves a pass for windows
 10 paths and the requirements allow 3 to 5 lanes, so ``LANES`` is still set from the first
 synthesis. A lane came out at about 3,900 cells there, and five lanes came nearest the
 estimate.
+
+The review of the release 1.1 plan noted two more points without a failing case. The new path
+from the register file's access registers to the estimator's state registers and clock gates
+crosses about 1.1 mm of the core, so its slack is timed at every corner and given in the ECO's
+run record. Each release keeps its own committed views (``views/`` and ``views/1.1/``), so that
+both sign-off configurations check their rebuilt views.

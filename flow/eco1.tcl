@@ -14,8 +14,13 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 set paths 12
 set state_bits 21
 
-# The fillers come out first, so that the new cells find room, and go back in at the end.
-remove_fillers
+# The fill cells come out first, so that the new cells find room, and go back in at the end. The
+# release's one decap cell stays where it is.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $filler_cells} {
+        odb::dbInst_destroy $inst
+    }
+}
 set release_cells [$block getInsts]
 
 # Global routing follows the edits from here, so that only the nets they touch are routed again.
@@ -375,7 +380,17 @@ if {[llength $left]} {
     repair_routed_timing -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
         -extract_args [list -ext_model_file $rules]
 }
-set added [expr {[llength [$block getInsts]] - [llength $release_cells]}]
+# the added cells, for the record and the picture
+set release_names [lsort [lmap inst $release_cells { $inst getName }]]
+set cell_list [open $reports/eco1_cells.txt w]
+set added 0
+foreach inst [$block getInsts] {
+    if {[lsearch -sorted -exact $release_names [$inst getName]] < 0} {
+        puts $cell_list "[$inst getName] [[$inst getMaster] getName]"
+        incr added
+    }
+}
+close $cell_list
 
 filler_placement $filler_cells
 connect_supplies
