@@ -2,9 +2,11 @@
 
 FLOW ?= build/flow
 RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+TESTS ?= tests
+BENCH ?= tb
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
-CHECKS_DIR := build/checks
+CHECKS_DIR ?= build/checks
 
 SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SRAM_MODELS := $(addprefix $(SRAM_VERILOG)/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -20,7 +22,7 @@ GATED_SHARE_LIMIT := 90
 
 # Models run without their specify blocks, because the memories' 1 ns hold checks would fire on
 # every zero-delay edge.
-CHECK_SIM = poppy sim -nospecify --top $(1) --seed 1 --threads 1 --build-threads 2 -I tests -I tests/xcheck
+CHECK_SIM = poppy sim -nospecify --top $(1) --seed 1 --threads 1 --build-threads 2 -I $(TESTS) -I $(TESTS)/xcheck
 
 .PHONY: checks xcheck xcheck-netlist latency gated-flops gated-flops-placed
 
@@ -29,7 +31,7 @@ checks: xcheck latency gated-flops
 # no control output unknown after reset, first windows included
 xcheck:
 	@mkdir -p $(CHECKS_DIR)/xcheck
-	$(call CHECK_SIM,xcheck_tb) $(RTL) tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) tests/xcheck/xcheck_tb.sv \
+	$(call CHECK_SIM,xcheck_tb) $(RTL) $(BENCH)/models/sg13g2_slgcp_1.v $(SRAM_MODELS) $(TESTS)/xcheck/xcheck_tb.sv \
 	    > $(CHECKS_DIR)/xcheck/rtl.log 2>&1; \
 	python3 scripts/sim_check.py xcheck --log $(CHECKS_DIR)/xcheck/rtl.log --status $$? --windows 2 --label RTL
 
@@ -39,20 +41,23 @@ XCHECK_NETLIST ?= $(FLOW)/synth.v
 xcheck-netlist: $(XCHECK_NETLIST)
 	@mkdir -p $(CHECKS_DIR)/xcheck
 	$(call CHECK_SIM,xcheck_tb) $< $(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v $(SRAM_MODELS) \
-	    tests/xcheck/xcheck_tb.sv > $(CHECKS_DIR)/xcheck/netlist.log 2>&1; \
+	    $(TESTS)/xcheck/xcheck_tb.sv > $(CHECKS_DIR)/xcheck/netlist.log 2>&1; \
 	python3 scripts/sim_check.py xcheck --log $(CHECKS_DIR)/xcheck/netlist.log --status $$? --windows 2 \
 	    --label "netlist $<"
 
 # worst sample from chip-buffer read to m_axis, a two-pass and a one-pass window
 latency:
 	@mkdir -p $(CHECKS_DIR)/latency
-	$(call CHECK_SIM,latency_tb) $(RTL) tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) tests/latency/latency_tb.sv \
+	$(call CHECK_SIM,latency_tb) $(RTL) $(BENCH)/models/sg13g2_slgcp_1.v $(SRAM_MODELS) $(TESTS)/latency/latency_tb.sv \
 	    > $(CHECKS_DIR)/latency/rtl.log 2>&1; \
 	python3 scripts/sim_check.py latency --log $(CHECKS_DIR)/latency/rtl.log --status $$? --windows 2 \
 	    --limit $(LATENCY_LIMIT)
 
-# share of flops behind a clock gate, in the synthesized and in the placed netlist
-gated-flops: $(FLOW)/synth.v
+# share of flops behind a clock gate, in the synthesized netlist unless another is named, and in
+# the placed one
+GATED_NETLIST ?= $(FLOW)/synth.v
+
+gated-flops: $(GATED_NETLIST)
 	python3 scripts/gated_flops.py $< $(addprefix --liberty ,$(CHECK_LIBS)) --clock clk --clock ring_in_clk \
 	    --limit $(GATED_SHARE_LIMIT)
 
@@ -61,8 +66,8 @@ gated-flops-placed: $(FLOW)/place.v
 	    --limit $(GATED_SHARE_LIMIT)
 
 # unit benches, each built on its own and run once
-UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))
-UNIT_MODELS := tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS)
+UNIT_BENCHES := $(basename $(notdir $(wildcard $(BENCH)/unit/*_tb.sv)))
+UNIT_MODELS := $(BENCH)/models/sg13g2_slgcp_1.v $(SRAM_MODELS)
 
 .PHONY: unit-benches $(addprefix unit-,$(UNIT_BENCHES))
 
@@ -71,7 +76,7 @@ unit-benches: $(addprefix unit-,$(UNIT_BENCHES))
 $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 	@mkdir -p $(CHECKS_DIR)/unit/$*
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $* -Mdir $(CHECKS_DIR)/unit/$* \
-	    -j 2 $(RTL) $(UNIT_MODELS) tb/unit/$*.sv > $(CHECKS_DIR)/unit/$*/build.log 2>&1 \
+	    -j 2 $(RTL) $(UNIT_MODELS) $(BENCH)/unit/$*.sv > $(CHECKS_DIR)/unit/$*/build.log 2>&1 \
 	    || { tail -20 $(CHECKS_DIR)/unit/$*/build.log; exit 1; }
 	$(CHECKS_DIR)/unit/$*/V$* +seed=1 > $(CHECKS_DIR)/unit/$*/run.log 2>&1; status=$$?; \
 	verdict=$$(grep '^BENCH ' $(CHECKS_DIR)/unit/$*/run.log | tail -1); \

@@ -21,6 +21,7 @@ proc stage_done {summary} {
         clock_tree {placement clocked} global_route {placement clocked}
         route {placement routed route_violations antennas}
         eco {placement routed route_violations antennas}
+        eco1 {placement routed route_violations antennas}
         final {placement clocked routed route_violations antennas}
     } $::env(STAGE)]
     check_run -note [list $::env(STAGE) pass $summary] $checks

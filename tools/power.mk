@@ -1,11 +1,15 @@
 # Standard-cell idle power against full load, from the workload run on a laid-out netlist
 
+BUILD ?= build
+DESIGN ?= design.json
+TESTS ?= tests
+BENCH ?= tb
 POWER_STAGE ?= place
 POWER_NETLIST ?= $(FLOW)/$(POWER_STAGE).v
 POWER_DEF ?= $(FLOW)/$(POWER_STAGE).def
-POWER_RUN := build/power/$(POWER_STAGE)
+POWER_RUN := $(BUILD)/power/$(POWER_STAGE)
 POWER_SCOPE := attock_tb/dut
-POWER_PERIOD = $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+POWER_PERIOD = $(shell python3 -c "import json; print(json.load(open('$(DESIGN)'))['clocks'][0]['period_ns'])")
 
 # the specification's limit, and the activity that sign-off's own power check asks for
 IDLE_POWER_LIMIT := 15
@@ -13,12 +17,19 @@ POWER_PIN_SHARE := 95
 
 # The window module is a second top beside the bench, because the bench writes no files. Cell and
 # memory models are those of checks.mk, and the memories' specify blocks stay out as in its netlist runs.
-POWER_SIM = poppy sim -nospecify --top attock_tb --top power_window --seed 1 --threads 1 --build-threads 2 -I tb \
+# The bench reads the case files of its own sources.
+POWER_SIM = poppy sim -nospecify --top attock_tb --top power_window --seed 1 --threads 1 --build-threads 2 -I $(BENCH) \
     $(POWER_RUN)/netlist.v $(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v $(SRAM_MODELS) \
-    rtl/attock_pkg.sv tb/attock_tb.sv $(POWER_RUN)/power_window.sv +test=workload
+    $(filter %/attock_pkg.sv,$(RTL)) $(BENCH)/attock_tb.sv $(POWER_RUN)/power_window.sv +test=workload \
+    +cases=$(TESTS)/cases
 
 POWER_ANALYSIS = POWER_DEF=$(POWER_RUN)/design.def POWER_SCOPE=$(POWER_SCOPE) \
     openroad -no_splash -threads 2 -exit flow/power_analysis.tcl
+
+# The real variables of the memories' behavioral models come out of each dump before the analysis,
+# because its reader stops on a real value whose identifier begins with '#' (stoll). No power
+# figure reads them.
+DROP_REALS = sed -i -e '/^\$$var real /d' -e '/^r/d'
 
 .PHONY: idle-power
 
@@ -32,6 +43,7 @@ idle-power:
 	    $(POWER_SIM) $$(cat $(POWER_RUN)/$$window/plusargs) > $(POWER_RUN)/$$window/simulation.log 2>&1; \
 	    python3 scripts/idle_power.py activity --run $(POWER_RUN) --window $$window --status $$? \
 	        --clock-period $(POWER_PERIOD) || exit 1; \
+	    $(DROP_REALS) $(POWER_RUN)/$$window/activity.vcd || exit 1; \
 	    POWER_ACTIVITY=$(POWER_RUN)/$$window/activity.vcd POWER_REPORTS=$(POWER_RUN)/$$window $(POWER_ANALYSIS) \
 	        > $(POWER_RUN)/$$window/analysis.log 2>&1; \
 	    python3 scripts/idle_power.py power --run $(POWER_RUN) --window $$window --status $$? || exit 1; \

@@ -14,11 +14,13 @@ $(SYNTH_NETLIST): $(FLOW)/synth.hash
 	    || { tail -40 $(FLOW)/logs/synth.log; exit 1; }
 	grep -E 'FLOW-040|SEQ-011' $(FLOW)/logs/synth.log
 
-# Layout stages, each from the database of the one before. --no-guess stops a stage at a
-# constraint that names nothing or a value that the tool would have to guess.
-LAYOUT = STAGE=$(1) FLOW_DIR=$(FLOW) NETLIST=$(SYNTH_NETLIST) laypnr --no-guess -exit tools/laypnr_stage.tcl \
+# Layout stages, each from the database of the one before, or from the database that the second
+# argument names. --no-guess stops a stage at a constraint that names nothing or a value that the
+# tool would have to guess.
+LAYOUT = $(strip STAGE=$(1) FLOW_DIR=$(FLOW) $(2) NETLIST=$(SYNTH_NETLIST)) laypnr --no-guess -exit tools/laypnr_stage.tcl \
     > $(FLOW)/logs/$(1).log 2>&1 || { tail -40 $(FLOW)/logs/$(1).log; exit 1; }
 
+ifeq ($(ECO),)
 $(FLOW)/floorplan.odb: $(FLOW)/floorplan.hash | $(SYNTH_NETLIST)
 	$(call LAYOUT,floorplan)
 	grep -E '^(outline|chip-buffer channel):' $(FLOW)/logs/floorplan.log
@@ -53,36 +55,45 @@ $(FLOW)/route.odb: $(FLOW)/route.hash | $(FLOW)/global_route.odb
 $(FLOW)/eco.odb: $(FLOW)/eco.hash | $(FLOW)/route.odb
 	$(call LAYOUT,eco)
 	grep -E '^eco:' $(FLOW)/logs/eco.log
+else
+# An engineering change starts from the routed database of release 1.0 and writes the stage
+# database (eco) that the final stage reads.
+$(FLOW)/eco.odb: $(FLOW)/eco.hash | $(RELEASE_FLOW)/final.odb $(SYNTH_NETLIST)
+	$(call LAYOUT,$(ECO),START_DB=$(RELEASE_FLOW)/final.odb)
+	grep -E '^$(ECO):' $(FLOW)/logs/$(ECO).log
+endif
 
 $(FLOW)/final.odb: $(FLOW)/final.hash | $(FLOW)/eco.odb
 	$(call LAYOUT,final)
 	grep -E '^final:' $(FLOW)/logs/final.log
 
-# Scan shift of a netlist with the kit's cell models, the stitched one unless another is named.
-# The memories' specify blocks stay out, as in the other netlist checks.
-SCAN_NETLIST ?= $(FLOW)/scan_stitch.v
+# Scan shift of a netlist with the kit's cell models, the stitched one unless another is named, and
+# the final one of an engineering change, which has no stitching stage of its own. The memories'
+# specify blocks stay out, as in the other netlist checks.
+SCAN_NETLIST ?= $(if $(ECO),$(FLOW)/final.v,$(FLOW)/scan_stitch.v)
 SCAN_LENGTHS ?= $(FLOW)/scan_lengths.mem
 
 scan-shift: $(SCAN_NETLIST) $(SCAN_LENGTHS)
 	@mkdir -p $(CHECKS_DIR)/scan
-	poppy sim -nospecify --top scan_shift_tb --seed 1 --threads 1 --build-threads 2 -I tests $(SCAN_NETLIST) \
-	    $(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v $(SRAM_MODELS) tests/scan/scan_shift_tb.sv \
+	poppy sim -nospecify --top scan_shift_tb --seed 1 --threads 1 --build-threads 2 -I $(TESTS) $(SCAN_NETLIST) \
+	    $(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v $(SRAM_MODELS) $(TESTS)/scan/scan_shift_tb.sv \
 	    +lengths=$(SCAN_LENGTHS) > $(CHECKS_DIR)/scan/shift.log 2>&1; status=$$?; \
 	grep -E '^chain|SCAN SHIFT|ERROR|Error' $(CHECKS_DIR)/scan/shift.log; \
 	[ $$status -eq 0 ] && grep -q '^SCAN SHIFT PASS' $(CHECKS_DIR)/scan/shift.log
 
 EQCHECK_LIBS = $(shell printf "'%s', " $(realpath $(STDCELL_LIB) $(MACRO_LIBS)) | sed 's/, $$//')
 
-# Equivalence of a netlist with the RTL. eqcheck refuses paths through links and inputs in its
-# own folder, so it runs in the real folder with the inputs one below. The scan outputs are taken
-# off both sides and scan_en is held low, since the RTL has no chains.
-equivalence: $(FLOW)/eqcheck/place.pass
+# Equivalence of a netlist with the RTL: the placed one, or the final one of an engineering change.
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder
+# with the inputs one below. The scan outputs are taken off both sides and scan_en is held low,
+# since the RTL has no chains.
+equivalence: $(FLOW)/eqcheck/$(if $(ECO),final,place).pass
 equivalence-synth: $(FLOW)/eqcheck/synth.pass
 
 $(FLOW)/eqcheck/%.pass: $(FLOW)/%.v tools/eqcheck.yaml tools/drop_ports.py $(SYNTH_NETLIST)
 	rm -rf $(@D)/$* $@
 	mkdir -p $(@D)/$*/in
-	gatesyn ref --top $(TOP) --lib $(STDCELL_LIB) $(addprefix --lib ,$(MACRO_LIBS)) -I rtl \
+	gatesyn ref --top $(TOP) --lib $(STDCELL_LIB) $(addprefix --lib ,$(MACRO_LIBS)) -I $(RTL_DIR) \
 	    --remove-port scan_out -o $(@D)/$*/in/ref.v $(RTL) > $(@D)/$*/ref.log 2>&1 \
 	    || { tail -20 $(@D)/$*/ref.log; exit 1; }
 	python3 tools/drop_ports.py $< $(@D)/$*/in/net.v scan_out
