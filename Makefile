@@ -1,28 +1,72 @@
 # Attock-PIC block build
 
 TOP := attock_pic
-FLOW := build/flow
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SYNTH_NETLIST := $(FLOW)/synth.v
 CELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
              $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
              $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 TOOLS := tools/tools.mk
 
-.PHONY: all synth cells floorplan place scan clock-tree route eco final gds picture equivalence equivalence-synth early \
-        check-floorplan model-tests scan-shift signoff signoff-quick ci clean FORCE
+# Release 1.0 builds from the sources in place. An engineering change (ECO=eco1 makes release 1.1)
+# builds from a patched copy of them, which make eco1-tree writes, and starts from the routed
+# database of release 1.0. Its results go to build/eco1, beside those of release 1.0.
+ECO ?=
+RELEASE_FLOW := build/flow
+eco1_release := 1.1
+eco1_patch := eco/eco1-estimate-clear.patch
+
+ifeq ($(ECO),)
+BUILD := build
+DESIGN := design.json
+TESTS := tests
+BENCH := tb
+MODEL := model
+RELEASE_VIEWS := views
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_OUT := build/signoff/full
+SIGNOFF_QUICK_OUT := build/signoff/quick
+else
+BUILD := build/$(ECO)
+SOURCES := $(BUILD)/tree
+DESIGN := $(SOURCES)/design.json
+TESTS := $(SOURCES)/tests
+BENCH := $(SOURCES)/tb
+MODEL := $(SOURCES)/model
+RELEASE_VIEWS := views/$($(ECO)_release)
+SIGNOFF_CONFIG := signoff/$(TOP)_$(ECO).toml
+SIGNOFF_OUT := build/signoff/$(ECO)
+SIGNOFF_QUICK_OUT := build/signoff/$(ECO)-quick
+ifeq ($(wildcard $(DESIGN)),)
+$(error $(DESIGN) is missing: make $(ECO)-tree writes the patched sources)
+endif
+endif
+
+FLOW := $(BUILD)/flow
+CHECKS_DIR := $(BUILD)/checks
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
+RTL_DIR := $(patsubst %/,%,$(dir $(firstword $(RTL))))
+SYNTH_NETLIST := $(FLOW)/synth.v
+
+.PHONY: all synth cells eco final gds equivalence equivalence-synth check-floorplan model-tests scan-shift signoff \
+        signoff-quick ci clean FORCE
 .DELETE_ON_ERROR:
 
+ifeq ($(ECO),)
+.PHONY: floorplan place scan clock-tree route picture early
 all: place
+else
+all: gds
+endif
 
 # Content stamps. A stamp is rewritten only when the hash of its inputs changes, so a stage reruns
-# on new content and not on a new date. Each stage's stamp takes in the stamp before it.
+# on new content and not on a new date. Each stage's stamp takes in the stamp before it. A missing
+# input stops the stamp, and the hashes of the inputs stay beside it.
 define stamp
 @mkdir -p $(@D)
-@sha256sum $(1) | sha256sum > $@.new
+@sha256sum $(1) > $@.inputs
+@sha256sum < $@.inputs > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -30,6 +74,7 @@ LAYOUT_COMMON = flow/setup.tcl constraints/func.sdc $(TOOLS) $(STAGE_SCRIPT)
 
 $(FLOW)/synth.hash: FORCE
 	$(call stamp,$(RTL) tools/synth.tcl constraints/func.sdc $(TOOLS))
+ifeq ($(ECO),)
 $(FLOW)/floorplan.hash: $(FLOW)/synth.hash FORCE
 	$(call stamp,$< flow/floorplan.tcl $(LAYOUT_COMMON))
 $(FLOW)/scan_swap.hash: $(FLOW)/floorplan.hash FORCE
@@ -48,6 +93,12 @@ $(FLOW)/route.hash: $(FLOW)/global_route.hash FORCE
 	$(call stamp,$< flow/route.tcl $(LAYOUT_COMMON))
 $(FLOW)/eco.hash: $(FLOW)/route.hash FORCE
 	$(call stamp,$< flow/eco.tcl flow/measure.tcl handoff/scale_spef.py $(LAYOUT_COMMON))
+else
+# The change's stage is given the resynthesized netlist too, so a change of the patched RTL reruns it.
+$(FLOW)/eco.hash: $(RELEASE_FLOW)/final.hash $(FLOW)/synth.hash FORCE
+	$(call stamp,$(RELEASE_FLOW)/final.hash $(FLOW)/synth.hash flow/$(ECO).tcl flow/measure.tcl \
+	    handoff/scale_spef.py $(LAYOUT_COMMON))
+endif
 $(FLOW)/final.hash: $(FLOW)/eco.hash FORCE
 	$(call stamp,$< flow/final.tcl flow/measure.tcl $(LAYOUT_COMMON))
 $(FLOW)/gds.hash: $(FLOW)/final.hash FORCE
@@ -60,14 +111,17 @@ include tools/handoff.mk
 
 # stages
 synth: $(SYNTH_NETLIST) cells
+eco: $(FLOW)/eco.odb
+final: $(FLOW)/final.odb
+gds: $(FLOW)/final.gds $(FLOW)/final.png
+ifeq ($(ECO),)
 floorplan: $(FLOW)/floorplan.odb
 place: $(FLOW)/place.odb picture
 scan: $(FLOW)/scan_stitch.odb
 clock-tree: $(FLOW)/clock_tree.odb
 route: $(FLOW)/route.odb
-eco: $(FLOW)/eco.odb
-final: $(FLOW)/final.odb
-gds: $(FLOW)/final.gds $(FLOW)/final.png
+picture: $(FLOW)/place.png
+endif
 
 # cells by unit
 cells: $(FLOW)/unit_cells.txt
@@ -76,7 +130,6 @@ $(FLOW)/unit_cells.txt: $(SYNTH_NETLIST) scripts/unit_cells.py
 	python3 scripts/unit_cells.py $< $(STDCELL_LIB) $(MACRO_LIBS) > $@
 
 # layout pictures of the placed and the routed block
-picture: $(FLOW)/place.png
 $(FLOW)/%.png: $(FLOW)/%.odb flow/picture.tcl
 	cd $(FLOW) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$*.def PICTURE=$$(realpath .)/$*.png \
 	    openroad -no_splash -exit $(CURDIR)/flow/picture.tcl > logs/$*_picture.log 2>&1 \
@@ -88,47 +141,108 @@ CELL_LAYOUTS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                 $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds \
                 $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
 $(FLOW)/final.def $(FLOW)/final.v: $(FLOW)/final.odb ;
-$(FLOW)/scan_lengths.mem: $(FLOW)/scan_stitch.odb ;
 $(FLOW)/final.gds: $(FLOW)/gds.hash | $(FLOW)/final.odb
 	klayout -zz -r flow/merge_gds.py -rd design=$(FLOW)/final.def -rd layer_map=$(PLATFORM)/sg13g2.map \
 	    -rd lef_files="$(PLATFORM)/lef/sg13g2_tech.lef $(CELL_LEFS)" -rd cell_layouts="$(CELL_LAYOUTS)" \
 	    -rd top=$(TOP) -rd output=$@ > $(FLOW)/logs/gds.log 2>&1 || { tail -20 $(FLOW)/logs/gds.log; exit 1; }
 	grep '^merge_gds:' $(FLOW)/logs/gds.log
 
+ifeq ($(ECO),)
 # DEFs and netlists written beside each stage's database
 $(FLOW)/floorplan.def: $(FLOW)/floorplan.odb ;
 $(FLOW)/place.def $(FLOW)/place.v: $(FLOW)/place.odb ;
 $(FLOW)/scan_stitch.def $(FLOW)/scan_stitch.v: $(FLOW)/scan_stitch.odb ;
+$(FLOW)/scan_lengths.mem: $(FLOW)/scan_stitch.odb ;
 
 # constraints and placement against the limits, before routing
 early: $(FLOW)/place.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW)/place.def --out build/signoff/$(TOP).early
 
 # placed design and flow settings against the floorplan and scan targets
+FLOORPLAN_CHECK := --floorplan $(FLOW)/floorplan.def --placed $(FLOW)/place.def --stitched $(FLOW)/scan_stitch.def
 check-floorplan: $(FLOW)/place.odb $(FLOW)/scan_stitch.odb
-	python3 scripts/check_floorplan.py --floorplan $(FLOW)/floorplan.def --placed $(FLOW)/place.def \
-	    --stitched $(FLOW)/scan_stitch.def --settings flow/setup.tcl $(addprefix --lef ,$(CELL_LEFS))
+else
+# No flop is added, so the chains keep the lengths of release 1.0.
+$(FLOW)/scan_lengths.mem: $(RELEASE_FLOW)/scan_lengths.mem
+	cp $< $@
+
+# the cells that the change added, over the cells and macros of release 1.0
+gds: $(FLOW)/$(ECO)_cells.png
+$(FLOW)/reports/$(ECO)_cells.txt: $(FLOW)/eco.odb ;
+$(FLOW)/$(ECO)_cells.png: $(FLOW)/final.def $(FLOW)/reports/$(ECO)_cells.txt flow/$(ECO)_picture.py
+	klayout -zz -r flow/$(ECO)_picture.py -rd design=$(FLOW)/final.def -rd lef_files="$(CELL_LEFS)" \
+	    -rd added=$(FLOW)/reports/$(ECO)_cells.txt -rd output=$@ > $(FLOW)/logs/$(ECO)_picture.log 2>&1 \
+	    || { tail -20 $(FLOW)/logs/$(ECO)_picture.log; exit 1; }
+	grep '^$(ECO) picture:' $(FLOW)/logs/$(ECO)_picture.log
+
+# The change's layout, placed and stitched as routed, against the floorplan of release 1.0.
+FLOORPLAN_CHECK := --floorplan $(RELEASE_FLOW)/floorplan.def --placed $(FLOW)/final.def --stitched $(FLOW)/final.def
+check-floorplan: $(RELEASE_FLOW)/floorplan.def $(FLOW)/final.def
+endif
+check-floorplan:
+	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK) --settings flow/setup.tcl $(addprefix --lef ,$(CELL_LEFS))
 
 # landing checks
+QUICK_CHECKS := lock,design,bench,coverage,mutants
+
 model-tests:
-	cd model && python3 -m unittest discover -s tests
+	cd $(MODEL) && python3 -m unittest discover -s tests
 
 signoff-quick:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/quick
+	signoff run $(SIGNOFF_CONFIG) --only $(QUICK_CHECKS) --out $(SIGNOFF_QUICK_OUT)
 
-ci: model-tests unit-benches signoff-quick place equivalence early check-floorplan
+ifeq ($(ECO),)
+ci: model-tests unit-benches signoff-quick place equivalence early check-floorplan eco1-ci
+else
+ci: model-tests unit-benches signoff-quick
+endif
 
 # The hand-off first, since sign-off holds the committed views to it, then the whole sign-off and
-# the own checks of the targets that it does not measure. Every part runs, and the target fails
-# if any of them does. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and RUN names the run in
-# the hand-off's manifest.
+# the own checks of the targets that it does not measure, each in a make call of its own. Every
+# part runs, and the target fails if any of them does. Release 1.0's target runs release 1.1's
+# after its own. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and RUN names the run in the
+# hand-off's manifest.
+OWN_CHECKS := "checks scan-shift check-floorplan SCAN_NETLIST=$(FLOW)/final.v" "idle-power POWER_STAGE=final" \
+    "row-timing check-models"
+ifneq ($(ECO),)
+OWN_CHECKS += xcheck-netlist "gated-flops GATED_NETLIST=$(FLOW)/final.v" check-lef-unchanged equivalence clear-path
+endif
+
 signoff: gds
 	$(MAKE) --no-print-directory handoff; status=$$?; \
-	signoff run signoff/$(TOP).toml --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks scan-shift check-floorplan SCAN_NETLIST=$(FLOW)/final.v || status=1; \
-	$(MAKE) --no-print-directory idle-power POWER_STAGE=final || status=1; \
-	$(MAKE) --no-print-directory row-timing check-models || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(if $(ECO),,$(MAKE) --no-print-directory eco1-signoff || status=1;) \
 	exit $$status
+
+# Release 1.1. The patched copy holds every file of the project but the build and git folders,
+# with the patch applied and the bench's case files written again by its own model. A change of
+# any of those files or of the patch writes it again.
+ifeq ($(ECO),)
+ECO1_TREE := build/eco1/tree
+ECO1 := $(MAKE) --no-print-directory ECO=eco1
+PROJECT_FILES = $(shell python3 scripts/eco_tree.py files)
+
+.PHONY: eco1-tree eco1-synth eco1-ci
+
+eco1-tree: $(ECO1_TREE)/design.json
+$(ECO1_TREE).hash: FORCE
+	$(call stamp,$(PROJECT_FILES))
+$(ECO1_TREE)/design.json: $(ECO1_TREE).hash
+	python3 scripts/eco_tree.py write --patch $(eco1_patch) --out $(ECO1_TREE)
+
+# synthesis of the patched RTL and its equivalence with it
+eco1-synth: eco1-tree
+	$(ECO1) synth equivalence-synth
+
+eco1-ci: eco1-tree
+	$(ECO1) ci
+
+# Any other target of release 1.1 (eco1-gds, eco1-handoff, eco1-views, eco1-signoff), once the
+# patched copy and the routed database of release 1.0 are up to date.
+eco1-%: eco1-tree $(FLOW)/final.odb
+	$(ECO1) $*
+endif
 
 clean:
 	rm -rf $(FLOW)

@@ -16,6 +16,9 @@ LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 SCAN_CHAINS = 8
 # share of the chip buffer's registers that must lie in the channel between its macros
 CHANNEL_SHARE = 0.5
+# fill cells of a routed layout, which take no part in utilization
+FILLER = re.compile(r"sg13g2_fill_\d+$")
+REPEATER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$")
 SEQUENTIAL = re.compile(r"sg13g2_(s?df\w+|dl[hl]\w*|s?lgcp_\d+)$")
 
 
@@ -128,6 +131,9 @@ def read_def(path):
     nets = {}
     for item in statements(text, "NETS"):
         words = " ".join(item.split())
+        # the wiring and wire rule of a routed net
+        words = re.sub(r" \+ (?:ROUTED|FIXED|COVER|NOSHIELD) .*$", "", words)
+        words = re.sub(r" \+ NONDEFAULTRULE \S+", "", words)
         found = re.match(r"^(\S+)((?: \( \S+ \S+ \))*)(?: \+ USE (\w+))?$", words)
         if not found:
             raise Fault(f"{path}: unparsed net '{item[:80]}'")
@@ -174,7 +180,7 @@ def overlaps(a, b):
 def utilization(design, sizes):
     core = design["core"]
     used = sum(sizes[component["master"]][0] * sizes[component["master"]][1]
-               for component in design["components"].values())
+               for component in design["components"].values() if not FILLER.match(component["master"]))
     return used / ((core[2] - core[0]) * (core[3] - core[1]))
 
 
@@ -380,11 +386,12 @@ def connectivity(design, outputs):
     return drivers, loads, pin_net
 
 
-# Loads of a net, seen through the buffers that repair puts on long wires.
+# Loads of a net, seen through the buffers that repair puts on long wires and the delay cells of
+# hold repair, which a routed layout has on its scan links.
 def buffered_loads(net, design, loads, pin_net):
     found = []
     for inst, pin in loads.get(net, []):
-        if inst != "PIN" and re.match(r"sg13g2_buf_\d+$", design["components"][inst]["master"]) and pin == "A":
+        if inst != "PIN" and REPEATER.match(design["components"][inst]["master"]) and pin == "A":
             found += buffered_loads(pin_net.get((inst, "X")), design, loads, pin_net)
         else:
             found.append((inst, pin))
