@@ -18,6 +18,13 @@ clock-gating checks, the scan shift simulation, the floorplan check and idle pow
 hand-off checks (``make check-lef``, ``make check-models`` and ``make row-timing``) ran on the
 same layout in that run and passed.
 
+Release 1.1 changes none of what follows but the Liberty models. Its layout is release 1.0's
+with 1,064 cells added and wired in (run 11, commit fd28385), and its abstract is release 1.0's,
+checked statement by statement, so the row, the pins, the supplies and the clock tree below hold
+as they are. Time the row with the models in ``views/1.1/``: the row check of run 11 read the ring
+west entry's hold at +0.501 / +0.282 / +0.158 ns on those models, the links within 89 ps of the
+netlists, and the ring's setup through the row at +2.796 / +3.220 / +3.401 ns.
+
 Outline and placement
 =====================
 

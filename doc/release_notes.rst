@@ -1,5 +1,108 @@
-Attock-PIC release 1.0
-======================
+========================
+Attock-PIC release notes
+========================
+
+Release 1.1
+===========
+
+Release 1.1 adds clearing writes to ``attock_pic``. A ring write to ``PATHn`` that gives the slot
+another pilot (a new PN_OFFSET) or another ray (a DELAY more than one chip away) now clears path
+n's channel-estimate state on the edge that writes the shadow entry, so the lane no longer
+regenerates the new ray with the old ray's amplitude and phase for a few hundred symbols. The
+rule and its outcome against a symbol, a window start and a compute reset are in the
+specification (Clearing writes) and the interface document (Requests that meet).
+
+The change was made as a functional ECO on the routed database of release 1.0. The ports, pins,
+outline, placed cells and clock tree of release 1.0 are unchanged, so a chip built around release
+1.0's abstract takes release 1.1 without a change. The RTL, model and test changes are the patch
+``eco/eco1-estimate-clear.patch``, which the build applies to a copy of the sources, and
+``flow/eco1.tcl`` splices the change into release 1.0's routed database at its own nets.
+
+The figures come from run 11 (commit fd28385, ``make eco1-signoff SIGNOFF_FLAGS=--record
+RUN=11``), whose sign-off of the ECO configuration ended in ``SIGNOFF PASS attock_pic_eco1: 32 passed; not applicable: levels, record``, with every own
+check passing on the ECO layout.
+
+Changes from release 1.0
+------------------------
+
+==================================  ===============================  ===============================
+item                                release 1.0                      release 1.1
+==================================  ===============================  ===============================
+write to ``PATHn``, new PN_OFFSET   state kept                       state cleared
+or DELAY step over 8
+cells (placed, fill left out)       33,951                           35,015 (1,064 added, 0 removed,
+                                                                     0 moved, 0 resized)
+registers, clock gates, ports       3,983, 762, unchanged            unchanged
+abstract (LEF)                      ``views/attock_pic.lef``         the same, checked statement by
+                                                                     statement
+Liberty models                      ``views/``                       ``views/1.1/``
+bench runs                          11                               12 (``test=eco1`` added, three
+                                                                     cases regenerated)
+==================================  ===============================  ===============================
+
+Contents
+--------
+
+========================  ==========================================================================
+item                      where
+========================  ==========================================================================
+change plan               the specification (Clearing writes), the design review (DR-17 to DR-20)
+RTL, model and tests      ``eco/eco1-estimate-clear.patch`` on the release 1.0 sources, applied by
+                          ``make eco1-tree`` to ``build/eco1/tree``
+ECO script                ``flow/eco1.tcl``, on release 1.0's ``build/flow/final.odb``
+abstract and models       ``views/1.1/``
+sign-off configuration    ``signoff/attock_pic_eco1.toml``, with the same locked limits, the frozen
+                          table against release 1.0's layout and the ECO's own faults
+========================  ==========================================================================
+
+Figures
+-------
+
+====================================  ==========================================================
+figure                                run 11
+====================================  ==========================================================
+cells added, removed, moved, resized  1,064 (goal at most 1,600), 0, 0, 0; 1,807 nets rerouted
+clear path, slow / typ / fast         setup +0.658 / +3.672 / +5.351 ns, hold +1.334 / +0.791 /
+                                      +0.486 ns
+setup slack, func, slow corner        +0.661 ns (the estimator's update through its data gate)
+hold slack, func, slow / fast         +0.163 / +0.055 ns (fast: sum-buffer write data)
+setup and hold, shift, slow / fast    +1.817 / +0.082 ns
+clk latency, skew, port skew          1.402 ns, 0.140 ns, 90 ps
+window cycles per pass                2,063 (limit 2,070)
+final-pass latency                    4 cycles (limit 5)
+idle power                            4.2% of the standard cells' power at full load (0.887 mW)
+workload power                        20.73 mW
+static IR drop                        0.104% (1.25 mV)
+model accuracy (slow / typ / fast)    +70 / +47 / +31 ps against the routed netlist
+row, ring west entry hold             +0.501 / +0.282 / +0.158 ns from the row's pins
+abstract                              254 of 254 items against the layout, and equal to release
+                                      1.0's
+DRC, LVS                              0 markers, clean
+====================================  ==========================================================
+
+Known limitations
+-----------------
+
+* The change adds 1,064 cells against the plan's estimate of about 800. The address decode and
+  entry select of the compare (218 cells) replace the read multiplexer, which came too late for
+  the compare, the clear and the gate enables in one cycle (run 10), and repair gave the clear
+  and select nets 193 buffers.
+* The worst setup slack fell from +0.795 to +0.661 ns, because the estimator's update passes one
+  data gate more. The clear path itself keeps +0.658 ns at the slow corner.
+* The bench places the clearing write one edge before, on and one edge after the window copy by
+  calibrating the write's execute edge from the ports. At the ports a same-path symbol on the
+  clearing edge and one an edge earlier look alike, so those cases rest on the calibration and on
+  exact checks of the neighbouring edges (testbench notes).
+* The sign-off mutants leave the same two survivors as release 1.0. In extra draws outside
+  sign-off, a low state bit held at 1 in the shared update survived the bench.
+* The abstract is release 1.0's, checked statement by statement. The Liberty models are written
+  again from the ECO layout into ``views/1.1/`` and differ from release 1.0's in many figures.
+  Each is held to the routed netlist of its own release, but the two sets were not compared with
+  each other.
+* The limitations of release 1.0 below hold for release 1.1 too.
+
+Release 1.0
+===========
 
 Release 1.0 is the first hand-off of ``attock_pic``, the pilot interference canceller hardened as
 an arrayable macro in IHP SG13G2 at 117.96 MHz, for a row of four abutted instances. It holds five

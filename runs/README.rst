@@ -10,7 +10,10 @@ capacity at the end of the stage, and DRC counts the router's markers. Run 06 wa
 recorded with 2 edges, the last printed congestion round. Its log's final congestion report
 shows none, and the stage stops on any overflow left. Run 05's figure stands as recorded,
 since its log was not kept. Run 07's slack is the final stage's own, because its sign-off was
-stopped; the other sign-off rows give sign-off's.
+stopped; the other sign-off rows give sign-off's. Runs 10 and 11 are release 1.1's engineering
+change on run 09's routed database: run 10's figures are the ECO stage's own extraction for the
+chosen trial, and run 11's are those of the ECO configuration's sign-off (``ECO1 s-o``). The
+ECO keeps release 1.0's global routes, so it has no overflow figure.
 
 ===  =======  =======  =========  ========  ========  =========  ========  ===  ===============  =====  ================================
 run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  cell area (um2)  util.  record
@@ -24,6 +27,8 @@ run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  
 07   146569b  5        sign-off   +1.193    0         +0.086     0 edges   0    550,226          58.9%  `07-pin-timed-ring.rst`_
 08   fe8ef8b  5        sign-off   +0.795    0         +0.054     0 edges   0    553,866          59.1%  `08-signoff-current-lock.rst`_
 09   105f57d  5        release    +0.795    0         +0.054     0 edges   0    553,866          59.1%  `09-release.rst`_
+10   aa09d7c  5        ECO1       +0.579    0         +0.053     --        0    see record       --     `10-eco1-trials.rst`_
+11   fd28385  5        ECO1 s-o   +0.661    0         +0.055     --        0    564,008          59.5%  `11-eco1-signoff.rst`_
 ===  =======  =======  =========  ========  ========  =========  ========  ===  ===============  =====  ================================
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
@@ -35,3 +40,5 @@ run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  
 .. _07-pin-timed-ring.rst: 07-pin-timed-ring.rst
 .. _08-signoff-current-lock.rst: 08-signoff-current-lock.rst
 .. _09-release.rst: 09-release.rst
+.. _10-eco1-trials.rst: 10-eco1-trials.rst
+.. _11-eco1-signoff.rst: 11-eco1-signoff.rst

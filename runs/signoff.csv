@@ -23,3 +23,27 @@ attock_pic,synth_cells,27879
 attock_pic,timed_endpoints,20101
 attock_pic,window_cycles_per_pass,2063.33
 attock_pic,wire_length_um,1.62874e+06
+attock_pic_eco1,bench_beats_compared,6144
+attock_pic_eco1,bench_frames_checked,33
+attock_pic_eco1,bench_idle_end_ns,253238
+attock_pic_eco1,bench_idle_start_ns,232891
+attock_pic_eco1,bench_lanes,5
+attock_pic_eco1,bench_load_end_ns,228995
+attock_pic_eco1,bench_load_start_ns,176516
+attock_pic_eco1,bench_window_cycles,6190
+attock_pic_eco1,bench_window_passes,3
+attock_pic_eco1,bench_windows_checked,3
+attock_pic_eco1,cell_area_um2,564008
+attock_pic_eco1,core_area_um2,2.22694e+06
+attock_pic_eco1,die_area_um2,2.26734e+06
+attock_pic_eco1,excepted_endpoints,417
+attock_pic_eco1,exceptions,15
+attock_pic_eco1,hold_slack_ns,0.055337
+attock_pic_eco1,max_delays_ns,32.954
+attock_pic_eco1,period_ns,8.477
+attock_pic_eco1,power_mw,20.7318
+attock_pic_eco1,setup_slack_ns,0.661001
+attock_pic_eco1,synth_cells,28654
+attock_pic_eco1,timed_endpoints,20101
+attock_pic_eco1,window_cycles_per_pass,2063.33
+attock_pic_eco1,wire_length_um,1.7045e+06
