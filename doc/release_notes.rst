@@ -22,6 +22,12 @@ The figures come from run 11 (commit fd28385, ``make eco1-signoff SIGNOFF_FLAGS=
 RUN=11``), whose sign-off of the ECO configuration ended in ``SIGNOFF PASS attock_pic_eco1: 32 passed; not applicable: levels, record``, with every own
 check passing on the ECO layout.
 
+Run 12 rebuilt both releases from an empty build folder on the release commit 0d56460 with the
+release bars. Release 1.1's sign-off there failed on the clean run of its scan-shift fault, which
+left no simulation line to read, and passed when run again on the same build (``SIGNOFF PASS
+attock_pic_eco1: 33 passed; not applicable: levels``). The cause of that one failure was not
+found.
+
 Changes from release 1.0
 ------------------------
 

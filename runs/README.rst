@@ -13,7 +13,8 @@ since its log was not kept. Run 07's slack is the final stage's own, because its
 stopped; the other sign-off rows give sign-off's. Runs 10 and 11 are release 1.1's engineering
 change on run 09's routed database: run 10's figures are the ECO stage's own extraction for the
 chosen trial, and run 11's are those of the ECO configuration's sign-off (``ECO1 s-o``). The
-ECO keeps release 1.0's global routes, so it has no overflow figure.
+ECO keeps release 1.0's global routes, so it has no overflow figure. Run 12 built both releases,
+and its row gives release 1.1's figures (release 1.0's equal run 08's).
 
 ===  =======  =======  =========  ========  ========  =========  ========  ===  ===============  =====  ================================
 run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  cell area (um2)  util.  record
@@ -29,6 +30,7 @@ run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  
 09   105f57d  5        release    +0.795    0         +0.054     0 edges   0    553,866          59.1%  `09-release.rst`_
 10   aa09d7c  5        ECO1       +0.579    0         +0.053     --        0    see record       --     `10-eco1-trials.rst`_
 11   fd28385  5        ECO1 s-o   +0.661    0         +0.055     --        0    564,008          59.5%  `11-eco1-signoff.rst`_
+12   0d56460  5        release    +0.661    0         +0.055     --        0    564,008          59.5%  `12-release-1.1.rst`_
 ===  =======  =======  =========  ========  ========  =========  ========  ===  ===============  =====  ================================
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
@@ -42,3 +44,4 @@ run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  
 .. _09-release.rst: 09-release.rst
 .. _10-eco1-trials.rst: 10-eco1-trials.rst
 .. _11-eco1-signoff.rst: 11-eco1-signoff.rst
+.. _12-release-1.1.rst: 12-release-1.1.rst
