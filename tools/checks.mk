@@ -77,8 +77,8 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 	@mkdir -p $(CHECKS_DIR)/unit/$*
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $* -Mdir $(CHECKS_DIR)/unit/$* \
 	    -j 2 $(RTL) $(UNIT_MODELS) $(BENCH)/unit/$*.sv > $(CHECKS_DIR)/unit/$*/build.log 2>&1 \
-	    || { tail -20 $(CHECKS_DIR)/unit/$*/build.log; exit 1; }
+	    || { status=$$?; $(call tool_failed,verilator,$(CHECKS_DIR)/unit/$*/build.log); }
 	$(CHECKS_DIR)/unit/$*/V$* +seed=1 > $(CHECKS_DIR)/unit/$*/run.log 2>&1; status=$$?; \
 	verdict=$$(grep '^BENCH ' $(CHECKS_DIR)/unit/$*/run.log | tail -1); \
 	echo "$* $${verdict:-no verdict}"; \
-	[ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]
+	[ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] || $(call tool_failed,$*,$(CHECKS_DIR)/unit/$*/run.log)

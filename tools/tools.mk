@@ -2,6 +2,10 @@
 
 STAGE_SCRIPT := tools/laypnr_stage.tcl
 
+# Report of a tool that failed: its exit status, set by the caller, and the end of its log. A
+# sign-off copy's build folder goes away with the copy, so the reason must reach the output.
+tool_failed = { echo "$(1) exited with status $$status; last lines of $(2):"; tail -n 30 $(2); exit 1; }
+
 STDCELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MACRO_LIBS := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
               $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -11,14 +15,14 @@ $(SYNTH_NETLIST): $(FLOW)/synth.hash
 	rm -rf $(FLOW)/synth
 	mkdir -p $(FLOW)/synth $(FLOW)/logs
 	gatesyn tools/synth.tcl $(FLOW)/synth $@ constraints/func.sdc $(RTL) > $(FLOW)/logs/synth.log 2>&1 \
-	    || { tail -40 $(FLOW)/logs/synth.log; exit 1; }
+	    || { status=$$?; $(call tool_failed,gatesyn,$(FLOW)/logs/synth.log); }
 	grep -E 'FLOW-040|SEQ-011' $(FLOW)/logs/synth.log
 
 # Layout stages, each from the database of the one before, or from the database that the second
 # argument names. --no-guess stops a stage at a constraint that names nothing or a value that the
 # tool would have to guess.
 LAYOUT = $(strip STAGE=$(1) FLOW_DIR=$(FLOW) $(2) NETLIST=$(SYNTH_NETLIST)) laypnr --no-guess -exit tools/laypnr_stage.tcl \
-    > $(FLOW)/logs/$(1).log 2>&1 || { tail -40 $(FLOW)/logs/$(1).log; exit 1; }
+    > $(FLOW)/logs/$(1).log 2>&1 || { status=$$?; $(call tool_failed,laypnr,$(FLOW)/logs/$(1).log); }
 
 ifeq ($(ECO),)
 $(FLOW)/floorplan.odb: $(FLOW)/floorplan.hash | $(SYNTH_NETLIST)
@@ -78,8 +82,9 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_LENGTHS)
 	poppy sim -nospecify --top scan_shift_tb --seed 1 --threads 1 --build-threads 2 -I $(TESTS) $(SCAN_NETLIST) \
 	    $(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v $(SRAM_MODELS) $(TESTS)/scan/scan_shift_tb.sv \
 	    +lengths=$(SCAN_LENGTHS) > $(CHECKS_DIR)/scan/shift.log 2>&1; status=$$?; \
-	grep -E '^chain|SCAN SHIFT|ERROR|Error' $(CHECKS_DIR)/scan/shift.log; \
-	[ $$status -eq 0 ] && grep -q '^SCAN SHIFT PASS' $(CHECKS_DIR)/scan/shift.log
+	grep -E '^chain|SCAN SHIFT' $(CHECKS_DIR)/scan/shift.log; \
+	[ $$status -eq 0 ] || $(call tool_failed,poppy,$(CHECKS_DIR)/scan/shift.log); \
+	grep -q '^SCAN SHIFT PASS' $(CHECKS_DIR)/scan/shift.log
 
 EQCHECK_LIBS = $(shell printf "'%s', " $(realpath $(STDCELL_LIB) $(MACRO_LIBS)) | sed 's/, $$//')
 
@@ -95,11 +100,11 @@ $(FLOW)/eqcheck/%.pass: $(FLOW)/%.v tools/eqcheck.yaml tools/drop_ports.py $(SYN
 	mkdir -p $(@D)/$*/in
 	gatesyn ref --top $(TOP) --lib $(STDCELL_LIB) $(addprefix --lib ,$(MACRO_LIBS)) -I $(RTL_DIR) \
 	    --remove-port scan_out -o $(@D)/$*/in/ref.v $(RTL) > $(@D)/$*/ref.log 2>&1 \
-	    || { tail -20 $(@D)/$*/ref.log; exit 1; }
+	    || { status=$$?; $(call tool_failed,gatesyn,$(@D)/$*/ref.log); }
 	python3 tools/drop_ports.py $< $(@D)/$*/in/net.v scan_out
 	cp -r $(FLOW)/synth/hints $(@D)/$*/in/hints
 	sed "s|@LIBERTY_FILES@|$(EQCHECK_LIBS)|" tools/eqcheck.yaml > $(@D)/$*/job.yaml
 	cd $$(realpath $(@D)/$*) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
-	    || { tail -20 eqcheck.log; exit 1; }
+	    || { status=$$?; $(call tool_failed,eqcheck,eqcheck.log); }
 	grep Verdict $(@D)/$*/eqcheck.log
 	touch $@
