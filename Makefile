@@ -133,7 +133,7 @@ $(FLOW)/unit_cells.txt: $(SYNTH_NETLIST) scripts/unit_cells.py
 $(FLOW)/%.png: $(FLOW)/%.odb flow/picture.tcl
 	cd $(FLOW) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$*.def PICTURE=$$(realpath .)/$*.png \
 	    openroad -no_splash -exit $(CURDIR)/flow/picture.tcl > logs/$*_picture.log 2>&1 \
-	    || { tail -20 logs/$*_picture.log; exit 1; }
+	    || { status=$$?; $(call tool_failed,openroad,logs/$*_picture.log); }
 
 # GDS from the final DEF and the kit's layouts of the cells and macros
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -144,7 +144,8 @@ $(FLOW)/final.def $(FLOW)/final.v: $(FLOW)/final.odb ;
 $(FLOW)/final.gds: $(FLOW)/gds.hash | $(FLOW)/final.odb
 	klayout -zz -r flow/merge_gds.py -rd design=$(FLOW)/final.def -rd layer_map=$(PLATFORM)/sg13g2.map \
 	    -rd lef_files="$(PLATFORM)/lef/sg13g2_tech.lef $(CELL_LEFS)" -rd cell_layouts="$(CELL_LAYOUTS)" \
-	    -rd top=$(TOP) -rd output=$@ > $(FLOW)/logs/gds.log 2>&1 || { tail -20 $(FLOW)/logs/gds.log; exit 1; }
+	    -rd top=$(TOP) -rd output=$@ > $(FLOW)/logs/gds.log 2>&1 \
+	    || { status=$$?; $(call tool_failed,klayout,$(FLOW)/logs/gds.log); }
 	grep '^merge_gds:' $(FLOW)/logs/gds.log
 
 ifeq ($(ECO),)
@@ -172,7 +173,7 @@ $(FLOW)/reports/$(ECO)_cells.txt: $(FLOW)/eco.odb ;
 $(FLOW)/$(ECO)_cells.png: $(FLOW)/final.def $(FLOW)/reports/$(ECO)_cells.txt flow/$(ECO)_picture.py
 	klayout -zz -r flow/$(ECO)_picture.py -rd design=$(FLOW)/final.def -rd lef_files="$(CELL_LEFS)" \
 	    -rd added=$(FLOW)/reports/$(ECO)_cells.txt -rd output=$@ > $(FLOW)/logs/$(ECO)_picture.log 2>&1 \
-	    || { tail -20 $(FLOW)/logs/$(ECO)_picture.log; exit 1; }
+	    || { status=$$?; $(call tool_failed,klayout,$(FLOW)/logs/$(ECO)_picture.log); }
 	grep '^$(ECO) picture:' $(FLOW)/logs/$(ECO)_picture.log
 
 # The change's layout, placed and stitched as routed, against the floorplan of release 1.0.
@@ -197,23 +198,36 @@ else
 ci: model-tests unit-benches signoff-quick
 endif
 
-# The hand-off first, since sign-off holds the committed views to it, then the whole sign-off and
-# the own checks of the targets that it does not measure, each in a make call of its own. Every
-# part runs, and the target fails if any of them does. Release 1.0's target runs release 1.1's
-# after its own. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and RUN names the run in the
-# hand-off's manifest.
+# The hand-off first, since sign-off holds the committed views to it, then the built files that the
+# faults take as given, then the whole sign-off and the own checks of the targets that it does not
+# measure, each in a make call of its own. Every part runs, and the target fails if any of them
+# does. Release 1.0's target runs release 1.1's after its own. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv, and RUN names the run in the hand-off's manifest.
+# A fault runs in a copy of the build folder as it stands, with make told not to rebuild what the
+# fault names, so a file that no earlier target made is simply missing there.
 OWN_CHECKS := "checks scan-shift check-floorplan SCAN_NETLIST=$(FLOW)/final.v" "idle-power POWER_STAGE=final" \
     "row-timing check-models"
 ifneq ($(ECO),)
-OWN_CHECKS += xcheck-netlist "gated-flops GATED_NETLIST=$(FLOW)/final.v" check-lef-unchanged equivalence clear-path
+OWN_CHECKS += xcheck-netlist "gated-flops GATED_NETLIST=$(FLOW)/final.v" check-lef-unchanged equivalence clear-path \
+    check-layout-unchanged
 endif
 
 signoff: gds
 	$(MAKE) --no-print-directory handoff; status=$$?; \
+	inputs=$$(python3 scripts/fault_inputs.py $(SIGNOFF_CONFIG)) && $(MAKE) --no-print-directory $$inputs || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(if $(ECO),,$(MAKE) --no-print-directory eco1-signoff || status=1;) \
 	exit $$status
+
+# Release 1.1.1 keeps release 1.1's layout, so the layout views of the hand-off (GDS, abstract,
+# routed netlist and parasitics) must equal those of release 1.1's release run byte for byte. The
+# GDS is compared with its dates taken as zero, since every merge stamps the time it ran.
+ifneq ($(ECO),)
+.PHONY: check-layout-unchanged
+check-layout-unchanged: $(HANDOFF)/manifest.json scripts/layout_sums.py handoff/release_1.1.sha256
+	python3 scripts/layout_sums.py check --folder $(HANDOFF) --sums handoff/release_1.1.sha256
+endif
 
 # Release 1.1. The patched copy holds every file of the project but the build and git folders,
 # with the patch applied and the bench's case files written again by its own model. A change of

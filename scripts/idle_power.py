@@ -58,6 +58,11 @@ class CheckError(Exception):
     pass
 
 
+def log_tail(path, count=20):
+    lines = read_text(path, "log").splitlines()[-count:]
+    return "\n".join([f"last {len(lines)} lines of {path}:"] + [f"  {line}" for line in lines])
+
+
 def fail(message):
     print(f"error: {message}")
     print(f"CHECK {CHECK} FAIL could not be measured")
@@ -175,7 +180,8 @@ def windows(options):
     for fault in faults[:10]:
         print(f"simulator: {fault}")
     if options.status != 0:
-        raise CheckError(f"the workload run on the netlist exited with status {options.status}")
+        raise CheckError(f"the workload run on the netlist exited with status {options.status}\n"
+                         + log_tail(run / "bench.log"))
     if not verdicts or verdicts[-1] != "BENCH PASS" or faults:
         raise CheckError(f"the workload run on the netlist did not pass ({verdicts[-1] if verdicts else 'no verdict'})")
     checked = figures.get("windows_checked", [0])[-1]
@@ -252,7 +258,7 @@ def activity(options):
     for fault in faults[:10]:
         print(f"simulator: {fault}")
     if options.status != 0:
-        raise CheckError(f"the {options.window} window's run exited with status {options.status}")
+        raise CheckError(f"the {options.window} window's run exited with status {options.status}\n" + log_tail(log))
     if faults:
         raise CheckError(f"the {options.window} window's run reported {len(faults)} faults")
     marks = re.findall(r"^POWER WINDOW ([0-9.]+) ([0-9.]+)\s*$", read_text(log, "simulation log"), flags=re.M)
@@ -297,7 +303,8 @@ def power(options):
     for error in errors[:10]:
         print(f"analysis: {error}")
     if options.status != 0:
-        raise CheckError(f"the power analysis of the {options.window} window exited with status {options.status}")
+        raise CheckError(f"the power analysis of the {options.window} window exited with status {options.status}\n"
+                         + log_tail(folder / "analysis.log"))
     if errors:
         raise CheckError(f"the power analysis of the {options.window} window reported {len(errors)} errors")
 

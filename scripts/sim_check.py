@@ -32,6 +32,14 @@ def read_log(path):
     return results, faults
 
 
+def print_tail(path, count=20):
+    with open(path, encoding="utf-8", errors="replace") as handle:
+        lines = handle.read().splitlines()[-count:]
+    print(f"last {len(lines)} lines of {path}:")
+    for line in lines:
+        print(f"  {line}")
+
+
 def judge_xcheck(results, options):
     problems = []
     if results["windows"] != options.windows:
@@ -81,6 +89,8 @@ def main():
         print(f"CHECK {name} FAIL could not be measured")
         return 1
 
+    if options.status != 0:
+        print_tail(options.log)
     for fault in faults[:20]:
         print(f"simulator: {fault}")
     if len(faults) > 20:

@@ -42,7 +42,7 @@ name = "eco1_cut_scan_link"
 build = "python3 tests/faults/damage_netlist.py build/eco1/flow/final.v tie --instance 'u_estimate.state_i[3][0]$_DFFE_PN0P_' --pin SCD --value \"1'b0\""
 command = "make ECO=eco1 -o build/eco1/flow/final.v -o build/eco1/flow/scan_lengths.mem scan-shift"
 says = "SCAN SHIFT FAIL: 1 of 8 chains"
-needs = ["build/eco1/flow/final.v"]
+needs = ["build/eco1/flow/final.v", "build/eco1/flow/scan_lengths.mem"]
 
 # floorplan and scan check of the change's layout, with an output pin 20 um inside the north edge
 [[fault]]
@@ -51,3 +51,13 @@ build = "python3 tests/faults/move_pin.py build/eco1/flow/final.def win_done --d
 command = "make ECO=eco1 -o build/eco1/flow/final.def check-floorplan"
 says = "FAIL pin win_done: north edge"
 needs = ["build/flow/floorplan.def", "build/eco1/flow/final.def"]
+
+# layout views of release 1.1.1 against release 1.1's, with a line added to the abstract
+[[fault]]
+name = "eco1_layout_changed"
+build = "echo '# changed' >> build/eco1/handoff/attock_pic.lef"
+command = "make ECO=eco1 -o build/eco1/handoff/manifest.json check-layout-unchanged"
+says = "CHECK layout-unchanged FAIL"
+needs = ["build/eco1/handoff/manifest.json", "build/eco1/handoff/attock_pic.gds", "build/eco1/handoff/attock_pic.v",
+         "build/eco1/handoff/attock_pic_slow_1p08V_125C.spef", "build/eco1/handoff/attock_pic_typ_1p20V_25C.spef",
+         "build/eco1/handoff/attock_pic_fast_1p32V_m40C.spef"]

@@ -38,7 +38,7 @@ name = "cut_scan_link"
 build = "python3 tests/faults/damage_netlist.py build/flow/final.v tie --instance 'u_pass.win_done$_DFF_PN0_' --pin SCD --value \"1'b0\""
 command = "make -o build/flow/final.v -o build/flow/scan_lengths.mem scan-shift SCAN_NETLIST=build/flow/final.v"
 says = "SCAN SHIFT FAIL: 1 of 8 chains"
-needs = ["build/flow/final.v"]
+needs = ["build/flow/final.v", "build/flow/scan_lengths.mem"]
 
 # floorplan and scan check, with an output pin 20 um inside the north edge
 [[fault]]
