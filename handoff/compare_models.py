@@ -213,7 +213,8 @@ def run_session(work, name, script):
     result = work / f"{name}.txt"
     text = result.read_text() if result.exists() else ""
     if status != 0 or not text.rstrip().endswith("end"):
-        raise RuntimeError(f"the {name} session did not finish (exit {status}); see {log}")
+        tail = "\n".join(f"  {line}" for line in log.read_text(errors="replace").splitlines()[-20:])
+        raise RuntimeError(f"the {name} session did not finish (exit {status}); last lines of {log}:\n{tail}")
     errors = [line for line in log.read_text().splitlines()
               if line.startswith("Error") or line.startswith("Warning") and "measure.sdc" in line]
     if errors:

@@ -18,6 +18,11 @@ def describe(name, corners, modes):
              "attock_row.v": "four-instance row netlist"}
     if name in fixed:
         return fixed[name], None, None
+    found = re.fullmatch(rf"{DESIGN}_shift_(\w+)\.lib|power/{DESIGN}_(\w+)\.lib", name)
+    if found and found[1] in corners:
+        return "timing model", found[1], "shift"
+    if found and found[2] in corners:
+        return "timing and power model", found[2], "func"
     found = re.fullmatch(rf"{DESIGN}_(\w+)\.(lib|spef|sdc)", name)
     if found and found[2] in ("lib", "spef") and found[1] in corners:
         return {"lib": "timing model", "spef": "parasitics"}[found[2]], found[1], None
@@ -55,11 +60,13 @@ def main():
         commit = git("rev-parse", "HEAD").strip()
         changes = git("status", "--porcelain").splitlines()
         files = []
+        folder = output.parent.resolve()
         for path in map(pathlib.Path, args.files):
-            if path.parent.resolve() != output.parent.resolve():
+            if folder not in path.resolve().parents:
                 raise ValueError(f"{path} is not in the hand-off folder {output.parent}")
-            view, corner, mode = describe(path.name, args.corners, args.modes)
-            files.append({"file": path.name, "view": view, "corner": corner, "mode": mode,
+            name = path.resolve().relative_to(folder).as_posix()
+            view, corner, mode = describe(name, args.corners, args.modes)
+            files.append({"file": name, "view": view, "corner": corner, "mode": mode,
                           "bytes": path.stat().st_size, "sha256": digest(path)})
     except (OSError, ValueError) as error:
         sys.exit(f"manifest: {error}")

@@ -14,6 +14,9 @@ RING_PAIRS = {"ring_in_clk": "ring_out_clk", "ring_in_data": "ring_out_data", "r
 # Slack agreement asked of the two timings of the row, in ns
 AGREEMENT = 0.100
 
+# What each mode's timing of the row covers, as named in its messages, with its verbs
+SUBJECTS = {"func": ("the ring", "meets", "fails"), "shift": ("the scan ports", "meet", "fail")}
+
 
 def read_abstract(path):
     macro = None
@@ -172,9 +175,18 @@ def read_result(path):
     return instances, figures
 
 
+def row_parts(mode, instances):
+    """The parts that each timing of the row must report, the worst of all first."""
+    if mode == "shift":
+        return ["shift"] + [f"pic{index}_{part}" for index in range(instances)
+                            for part in ("scan", "chain7", "controls")]
+    return ["ring", "west"] + [f"link{index}to{index + 1}" for index in range(instances - 1)] + ["east"]
+
+
 def compare(args):
-    """Both timings of every part of the ring, which must agree within 100 ps and meet setup and hold."""
-    parts = ["ring", "west"] + [f"link{index}to{index + 1}" for index in range(args.instances - 1)] + ["east"]
+    """Both timings of every part of the row, which must agree within 100 ps and meet setup and hold."""
+    parts = row_parts(args.mode, args.instances)
+    subject, meets, fails = SUBJECTS[args.mode]
     rows = []
     disagree = []
     missing = []
@@ -202,7 +214,7 @@ def compare(args):
                 negative = min(model[0], routed[0]) < 0
                 if negative:
                     verdict.append(f"fails {check}")
-                if negative and part != "ring":
+                if negative and part != parts[0]:
                     failing.append(f"{check} at {part} ({corner}): models {model[0]:.3f} ns at {model[1]}, "
                                    f"netlists {routed[0]:.3f} ns at {routed[1]}")
                 rows.append((corner, part, check, f"{model[0]:.3f}", f"{routed[0]:.3f}",
@@ -214,12 +226,12 @@ def compare(args):
     if missing:
         print(f"row: not timed in both views: {', '.join(missing)}")
     if disagree:
-        print(f"row: the models and the netlists disagree on the ring by more than 100 ps: {', '.join(disagree)}")
+        print(f"row: the models and the netlists disagree on {subject} by more than 100 ps: {', '.join(disagree)}")
     for fault in failing:
-        print(f"row: the ring fails {fault}")
+        print(f"row: {subject} {fails} {fault}")
     if missing or disagree or failing:
         sys.exit(1)
-    print("row: models and netlists agree within 100 ps, and the ring meets setup and hold, at every corner")
+    print(f"row: models and netlists agree within 100 ps, and {subject} {meets} setup and hold, at every corner")
 
 
 def main():
@@ -229,10 +241,12 @@ def main():
     build.add_argument("abstract", help="the block's LEF abstract")
     build.add_argument("output")
     build.add_argument("--instances", type=int, default=4)
-    check = commands.add_parser("compare", help="compare the two timings of the ring and their slacks")
+    check = commands.add_parser("compare", help="compare the two timings of the row and their slacks")
     check.add_argument("results", help="folder of CORNER_model.txt and CORNER_netlist.txt")
     check.add_argument("corners", nargs="+")
     check.add_argument("--instances", type=int, default=4)
+    check.add_argument("--mode", choices=sorted(SUBJECTS), default="func",
+                       help="func for the ring, shift for the scan ports")
     args = parser.parse_args()
     try:
         {"netlist": netlist, "compare": compare}[args.command](args)
