@@ -32,6 +32,15 @@ HANDOFF_VIEWS := $(HANDOFF)/attock_pic.gds $(HANDOFF)/attock_pic.lef $(HANDOFF)/
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/attock_pic_$(corner).lib $(HANDOFF)/attock_pic_$(corner).spef) \
     $(HANDOFF)/attock_row.v
 
+# Release 1.1.1 adds, on release 1.1's layout, the shift views and the functional models with
+# power, whose make rules follow below and in model_power.mk.
+ifneq ($(ECO),)
+HANDOFF_MODES += shift_views
+HANDOFF_VIEWS += $(HANDOFF)/attock_pic_shift_views.sdc \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/attock_pic_shift_$(corner).lib) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/power/attock_pic_$(corner).lib)
+endif
+
 .PHONY: handoff views check-lef check-lef-unchanged row-timing check-models clear-path
 
 handoff: $(HANDOFF)/manifest.json check-lef
@@ -48,7 +57,7 @@ $(HANDOFF_WORK)/attock_pic.odb: $(FLOW)/final.odb
 	cp $< $@
 
 HANDOFF_LAYOUT = DATABASE=$(HANDOFF_WORK)/attock_pic.odb HANDOFF_DIR=$(HANDOFF) laypnr -exit handoff/$(1).tcl \
-    > $(HANDOFF_LOGS)/$(2).log 2>&1 || { tail -30 $(HANDOFF_LOGS)/$(2).log; exit 1; }
+    > $(HANDOFF_LOGS)/$(2).log 2>&1 || { status=$$?; $(call tool_failed,laypnr,$(HANDOFF_LOGS)/$(2).log); }
 
 $(HANDOFF_WORK)/abstract.lef $(HANDOFF)/attock_pic.v $(HANDOFF_WORK)/attock_pic.def $(HANDOFF_WORK)/nominal.spef &: \
         $(HANDOFF_WORK)/attock_pic.odb handoff/layout.tcl handoff/extract.tcl
@@ -122,6 +131,18 @@ views: check-lef check-models $(if $(ECO),check-lef-unchanged)
 	cp $(HANDOFF)/attock_pic.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/attock_pic_$(corner).lib) \
 	    $(RELEASE_VIEWS)/
 
+# Release 1.1.1's models on release 1.1's layout, committed in views/1.1.1: the functional ones
+# with the block's power, and the shift ones.
+ifneq ($(ECO),)
+.PHONY: model-views
+MODEL_VIEWS ?= views/1.1.1
+
+model-views: check-models check-model-power
+	mkdir -p $(MODEL_VIEWS)
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(MODEL_POWER)/attock_pic_$(corner).lib $(HANDOFF)/attock_pic_shift_$(corner).lib) \
+	    $(MODEL_VIEWS)/
+endif
+
 # four-instance row, timed on the models and on the routed netlists
 ROW_RESULTS := $(HANDOFF)/row
 
@@ -129,7 +150,8 @@ $(HANDOFF)/attock_row.v: $(HANDOFF)/attock_pic.lef handoff/row.py
 	python3 handoff/row.py netlist $< $@
 
 ROW_TIMING = ROW_NETLIST=$(HANDOFF)/attock_row.v RESULT=$@ laypnr -exit handoff/row_timing.tcl \
-    > $(HANDOFF_LOGS)/row_$(notdir $(basename $@)).log 2>&1 || { tail -30 $(HANDOFF_LOGS)/row_$(notdir $(basename $@)).log; exit 1; }
+    > $(HANDOFF_LOGS)/row_$(notdir $(basename $@)).log 2>&1 \
+    || { status=$$?; $(call tool_failed,laypnr,$(HANDOFF_LOGS)/row_$(notdir $(basename $@)).log); }
 
 $(ROW_RESULTS)/%_model.txt: $(HANDOFF)/attock_row.v $(HANDOFF)/attock_pic_%.lib handoff/row.sdc handoff/row_timing.tcl
 	mkdir -p $(@D) $(HANDOFF_LOGS)
@@ -159,6 +181,81 @@ $(MODEL_CHECKS)/%.pass: $(HANDOFF)/attock_pic_%.lib $(HANDOFF)/attock_pic.v $(HA
 
 check-models: $(foreach corner,$(HANDOFF_CORNERS),$(MODEL_CHECKS)/$(corner).pass)
 
+# Shift views of release 1.1: a Liberty model for each corner, written like the functional ones
+# from the test-mode views constraints, in which scan_en and test_mode are timed inputs. Each is
+# compared with the routed netlist by check-models, and the row is timed in shift with them.
+ifneq ($(ECO),)
+.PHONY: row-timing-shift
+
+SHIFT_VIEWS_SDC := $(HANDOFF)/attock_pic_shift_views.sdc
+
+# These views are read from the copied database, but depend on the routed netlist, which the same
+# extraction writes from it. The fault runs then need only the netlist and the parasitics, and
+# never reach back into the layout for a database that their copy leaves out.
+$(SHIFT_VIEWS_SDC): $(HANDOFF)/attock_pic.v $(HANDOFF)/attock_pic_slow_1p08V_125C.spef \
+        $(HANDOFF_WORK)/views_shift_views.sdc handoff/layout.tcl handoff/constraints.tcl
+	MODE=shift_views LIBERTY="$(call corner_libs,slow_1p08V_125C)" CONSTRAINTS=$(HANDOFF_WORK)/views_shift_views.sdc \
+	    PARASITICS=$(HANDOFF)/attock_pic_slow_1p08V_125C.spef $(call HANDOFF_LAYOUT,constraints,constraints_shift_views)
+
+# The stem of these rules is the corner alone, so they win over the functional ones above. The
+# log is a target too, because the row reads the clock arrivals that it records.
+$(HANDOFF_WORK)/attock_pic_shift_%.lib $(HANDOFF_LOGS)/model_shift_%.log: $(HANDOFF)/attock_pic.v \
+        $(HANDOFF)/attock_pic_%.spef $(HANDOFF_WORK)/views_shift_views.sdc handoff/layout.tcl handoff/model.tcl
+	CORNER=shift_$* LIBERTY="$(call corner_libs,$*)" CONSTRAINTS=$(HANDOFF_WORK)/views_shift_views.sdc \
+	    PARASITICS=$(HANDOFF)/attock_pic_$*.spef $(call HANDOFF_LAYOUT,model,model_shift_$*)
+	grep '^insertion:' $(HANDOFF_LOGS)/model_shift_$*.log
+
+# Named here so that make keeps them: no other rule lists these views by name.
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/attock_pic_shift_$(corner).lib \
+    $(HANDOFF)/attock_pic_shift_$(corner).lib $(HANDOFF_LOGS)/model_shift_$(corner).log) \
+    $(HANDOFF_WORK)/views_shift_views.sdc $(SHIFT_VIEWS_SDC)
+
+$(HANDOFF)/attock_pic_shift_%.lib: $(HANDOFF_WORK)/attock_pic_shift_%.lib
+	head -1 $< | grep -q '^/\* generated-by: laypnr .*\*/$$'
+	{ echo '/* Generated by make handoff from the routed attock_pic database, shift mode, $* corner. Do not edit. */'; \
+	    tail -n +2 $<; } > $@
+
+$(MODEL_CHECKS)/shift_%.pass: $(HANDOFF)/attock_pic_shift_%.lib $(HANDOFF)/attock_pic.v $(HANDOFF)/attock_pic_%.spef \
+        $(SHIFT_VIEWS_SDC) handoff/compare_models.py handoff/port_timing.tcl
+	rm -f $@
+	mkdir -p $(@D)
+	python3 handoff/compare_models.py --corner shift_$* --model $(HANDOFF)/attock_pic_shift_$*.lib \
+	    --netlist $(HANDOFF)/attock_pic.v --parasitics $(HANDOFF)/attock_pic_$*.spef \
+	    --constraints $(SHIFT_VIEWS_SDC) --work $(MODEL_CHECKS)/shift_$* $(addprefix --liberty ,$(call corner_libs,$*))
+	touch $@
+
+check-models: $(foreach corner,$(HANDOFF_CORNERS),$(MODEL_CHECKS)/shift_$(corner).pass)
+
+# the row in shift, on the shift models and on the routed netlists
+ROW_SHIFT_RESULTS := $(HANDOFF)/row_shift
+
+# The scan budgets count from the mean clock arrival at an instance's registers, which the shift
+# model session of the same corner measured on the routed block.
+shift_arrival = $$(sed -n 's/^insertion: shift_$(1) $(2), mean register arrival \([0-9.]*\) ns$$/\1/p' \
+    $(HANDOFF_LOGS)/model_shift_$(1).log)
+
+ROW_SHIFT_TIMING = ROW_NETLIST=$(HANDOFF)/attock_row.v RESULT=$@ COMPUTE_ARRIVAL=$(call shift_arrival,$*,clk) \
+    RING_ARRIVAL=$(call shift_arrival,$*,ring_clk) laypnr -exit handoff/row_shift_timing.tcl \
+    > $(HANDOFF_LOGS)/row_shift_$(notdir $(basename $@)).log 2>&1 \
+    || { status=$$?; $(call tool_failed,laypnr,$(HANDOFF_LOGS)/row_shift_$(notdir $(basename $@)).log); }
+
+$(ROW_SHIFT_RESULTS)/%_model.txt: $(HANDOFF)/attock_row.v $(HANDOFF)/attock_pic_shift_%.lib \
+        $(HANDOFF_LOGS)/model_shift_%.log handoff/row_shift.sdc handoff/row_shift_timing.tcl
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	VIEW=model LIBERTY="$(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_$*.lib $(HANDOFF)/attock_pic_shift_$*.lib" $(ROW_SHIFT_TIMING)
+
+$(ROW_SHIFT_RESULTS)/%_netlist.txt: $(HANDOFF)/attock_row.v $(HANDOFF)/attock_pic.v $(HANDOFF)/attock_pic_%.spef \
+        $(HANDOFF_LOGS)/model_shift_%.log handoff/row_shift.sdc handoff/row_shift_timing.tcl
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	VIEW=netlist LIBERTY="$(call corner_libs,$*)" BLOCK_NETLIST=$(HANDOFF)/attock_pic.v \
+	    PARASITICS=$(HANDOFF)/attock_pic_$*.spef $(ROW_SHIFT_TIMING)
+
+row-timing-shift: $(foreach corner,$(HANDOFF_CORNERS),$(ROW_SHIFT_RESULTS)/$(corner)_model.txt \
+        $(ROW_SHIFT_RESULTS)/$(corner)_netlist.txt)
+	python3 handoff/row.py compare --mode shift $(ROW_SHIFT_RESULTS) $(HANDOFF_CORNERS) > $(ROW_SHIFT_RESULTS)/summary.txt; \
+	status=$$?; cat $(ROW_SHIFT_RESULTS)/summary.txt; exit $$status
+endif
+
 # Slack of release 1.1's clear path, from the register file's access registers to the estimator's
 # state and clock gates, at each corner on the routed netlist with that corner's parasitics
 ifneq ($(ECO),)
@@ -169,7 +266,8 @@ $(CLEAR_PATH)/%.txt: $(HANDOFF)/attock_pic.v $(HANDOFF)/attock_pic_%.spef $(HAND
 	mkdir -p $(@D) $(HANDOFF_LOGS)
 	CORNER=$* LIBERTY="$(call corner_libs,$*)" NETLIST=$(HANDOFF)/attock_pic.v PARASITICS=$(HANDOFF)/attock_pic_$*.spef \
 	    CONSTRAINTS=$(HANDOFF)/attock_pic_func.sdc RESULT=$@ laypnr -exit handoff/clear_path.tcl \
-	    > $(HANDOFF_LOGS)/clear_path_$*.log 2>&1 || { tail -30 $(HANDOFF_LOGS)/clear_path_$*.log; exit 1; }
+	    > $(HANDOFF_LOGS)/clear_path_$*.log 2>&1 \
+	    || { status=$$?; $(call tool_failed,laypnr,$(HANDOFF_LOGS)/clear_path_$*.log); }
 
 clear-path: $(foreach corner,$(HANDOFF_CORNERS),$(CLEAR_PATH)/$(corner).txt)
 	cat $^
