@@ -108,6 +108,7 @@ include $(TOOLS)
 include tools/checks.mk
 include tools/power.mk
 include tools/handoff.mk
+include tools/model_power.mk
 
 # stages
 synth: $(SYNTH_NETLIST) cells
@@ -203,17 +204,22 @@ endif
 # measure, each in a make call of its own. Every part runs, and the target fails if any of them
 # does. Release 1.0's target runs release 1.1's after its own. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv, and RUN names the run in the hand-off's manifest.
-# A fault runs in a copy of the build folder as it stands, with make told not to rebuild what the
-# fault names, so a file that no earlier target made is simply missing there.
-OWN_CHECKS := "checks scan-shift check-floorplan SCAN_NETLIST=$(FLOW)/final.v" "idle-power POWER_STAGE=final" \
-    "row-timing check-models"
-ifneq ($(ECO),)
+# A fault runs in a copy of the build folder as it stands, and make there is told not to rebuild
+# what the fault names, so every such file must exist before the sign-off starts.
+# Release 1.1's models take their power from the idle-power check's analysis, so that check runs
+# ahead of the hand-off there.
+OWN_CHECKS := "checks scan-shift check-floorplan SCAN_NETLIST=$(FLOW)/final.v" "row-timing check-models"
+ifeq ($(ECO),)
+OWN_CHECKS += "idle-power POWER_STAGE=final"
+else
+FIRST_CHECKS := "idle-power POWER_STAGE=final"
 OWN_CHECKS += xcheck-netlist "gated-flops GATED_NETLIST=$(FLOW)/final.v" check-lef-unchanged equivalence clear-path \
-    check-layout-unchanged
+    check-layout-unchanged row-timing-shift check-model-power
 endif
 
 signoff: gds
-	$(MAKE) --no-print-directory handoff; status=$$?; \
+	status=0; for check in $(FIRST_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	inputs=$$(python3 scripts/fault_inputs.py $(SIGNOFF_CONFIG)) && $(MAKE) --no-print-directory $$inputs || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \

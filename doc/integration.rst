@@ -18,7 +18,8 @@ clock-gating checks, the scan shift simulation, the floorplan check and idle pow
 hand-off checks (``make check-lef``, ``make check-models`` and ``make row-timing``) ran on the
 same layout in that run and passed.
 
-Release 1.1 changes none of what follows but the Liberty models. Its layout is release 1.0's
+Release 1.1 changes none of what follows but the Liberty models, and adds timing views of the
+test mode (see Scan timing). Its layout is release 1.0's
 with 1,064 cells added and wired in (run 11, commit fd28385), and its abstract is release 1.0's,
 checked statement by statement, so the row, the pins, the supplies and the clock tree below hold
 as they are. Time the row with the models in ``views/1.1/``: the row check of run 11 read the ring
@@ -249,10 +250,12 @@ in the first cycle after each release.
 Test
 ====
 
-``test_mode`` and ``scan_en`` are static. Both are 0 in ``func``. In ``shift`` both are 1, both
-clocks run at 25 MHz from the tester, every clock gate is transparent through its test enable,
-the resets come straight from their pins, and the SRAM enables are held low so the macros keep
-their contents.
+``test_mode`` and ``scan_en`` are both 0 in ``func``. In ``shift`` both are 1, both clocks run
+at 25 MHz from the tester, every clock gate is transparent through its test enable, the resets
+come straight from their pins, and the SRAM enables are held low so the macros keep their
+contents. A test sets ``test_mode`` once and keeps it, while the tester lowers ``scan_en`` at the
+test clock for each capture cycle, so ``scan_en`` is a timed input of the test mode (see Scan
+timing).
 
 The block has full scan in eight chains, stitched by placement. Chains 0 to 6 are on ``clk``,
 chain 7 is on the ring clock with its nine falling-edge flops first, so it shifts one bit a
@@ -300,6 +303,80 @@ figures take their wires from the placement. None of the figures includes glitch
 because the activity comes from simulations without cell delays. The figures are for one
 instance, and the row draws four times as much.
 
+Power in the models
+-------------------
+
+Release 1.1's models are also built with power data, into ``build/eco1/handoff/power``
+(``make eco1-model-power``). Each is the timing model of its corner, unchanged line for line,
+with three statements added: the block's leakage as ``cell_leakage_power``, and its dynamic
+power at full load as ``internal_power`` on ``clk`` and on ``ring_in_clk``. A chip-level power
+analysis that clocks the row at 117.96 MHz and 25 MHz then counts each instance as it draws
+during a window.
+
+The leakage is that of every cell and SRAM of release 1.1's routed netlist
+(``build/eco1/flow/final.v``, the same file as the hand-off's ``attock_pic.v``), with the
+corner's cell and SRAM libraries and the cells in their states of the full-load window. The
+models give it in pW.
+
+=================  ==============  ========  ========
+corner             standard cells  SRAMs     total
+                   uW              uW        uW
+=================  ==============  ========  ========
+slow_1p08V_125C    31.99           10.24     42.23
+typ_1p20V_25C      7.23            1.67      8.90
+fast_1p32V_m40C    16.08           4.55      20.63
+=================  ==============  ========  ========
+
+The clock pins carry the dynamic power of the full-load window, internal and switching. The
+ring domain goes on ``ring_in_clk``. It holds every cell clocked by ``ring_clk``, its clock tree,
+and the input, hold and output buffers between its registers and the ring pins, 1,152 cells that
+the analysis finds by tracing the netlist. Everything else goes on ``clk``, the six SRAMs
+included. Liberty gives internal power as energy per transition, in the library's capacitance
+unit times its voltage unit squared, so 1 pF x (1 V)^2 = 1 pJ in these models. We put the
+energy of a whole cycle, E = P / f, on the rising edge and none on the falling edge.
+
+=================  =========  =========  =========  ==========  ===============  ===============
+corner             ``clk``    ``clk``    ``clk``    ``clk``     ``ring_in_clk``  ``ring_in_clk``
+                   cells, mW  SRAMs, mW  total, mW  pJ a cycle  mW               pJ a cycle
+=================  =========  =========  =========  ==========  ===============  ===============
+slow_1p08V_125C    16.62      6.68       23.30      197.5       0.396            15.86
+typ_1p20V_25C      20.60      8.04       28.64      242.8       0.496            19.82
+fast_1p32V_m40C    25.46      10.35      35.82      303.6       0.602            24.08
+=================  =========  =========  =========  ==========  ===============  ===============
+
+For example, 242.8 pJ on each rising edge of ``clk`` at 117.96 MHz is 28.64 mW at the typical
+corner. With the ring's 0.496 mW and the 8.90 uW of leakage that makes 29.15 mW, release 1.1's
+full load in run 12, which equals the first row of the table above. Its 21.10 mW of standard
+cells is 20.60 mW on ``clk``, 0.50 mW on the ring clock and 7 uW of leakage.
+
+The typical figures are those of release 1.1's idle-power check in run 12 (full-load window,
+final netlist, wires estimated from the placement). For the slow and fast corners we ran the
+same analysis again with the same activity file and that corner's libraries, the kit's -55 C
+SRAM library at the fast corner, rather than scaling the typical figure. A corner takes about
+a minute and a half, and its figure then follows the library's own voltage, pin capacitances
+and internal energies. The wires stay at the placement's estimate at every corner and are not
+spread by 1.12 and 0.88 as in the hand-off's SPEF files. Repeated at the typical corner, the
+same analysis gives the idle-power check's figures to every printed digit.
+
+Note that the internal power stands for full load whenever the clocks run. An idle instance
+draws 0.888 mW at the typical corner, because the root gate stops its tree, but a model clocked
+at 117.96 MHz still reads 28.64 mW. A chip-level figure for a handset that is mostly idle must
+weight the ``clk`` figure by the share of time spent in windows, and take the idle row for the
+rest.
+
+``make eco1-check-model-power`` reads each model back. Its leakage and each clock pin's energy
+times its frequency must equal the analysis reports to 1 part in 100,000, the two tables above
+must give the same figures to their printed digits, and the rest of the model must be the
+timing model line for line. The repeated typical analysis must also match the idle-power
+check. Each model is then read into the timer (OpenSTA) with one instance clocked at 8.477 ns
+and 40 ns, and ``report_power`` must give back the leakage and the power of each clock within
+1%. It did so at every corner within 0.001%, which confirms the energy unit and the edge
+convention. On a copy of the slow model with its leakage raised by 10% the check failed::
+
+    error: slow_1p08V_125C: the model's leakage is 4.64524e-05 W, the reports give 4.22294e-05 W
+    error: slow_1p08V_125C: the timer reads 4.64524e-05 W of leakage from the model, the reports give 4.22294e-05 W
+    CHECK model-power FAIL: 3 of 3 models held to their reports, the timer and the notes, 2 differences
+
 Hand-off views
 ==============
 
@@ -323,6 +400,10 @@ file                              contents
 ``attock_pic_shift.sdc``          scan-shift constraints, written the same way
 ``attock_pic_CORNER.lib``         timing view, one cell ``attock_pic`` in library
                                   ``attock_pic_CORNER``
+``attock_pic_shift_views.sdc``    test-mode constraints of the shift views, written the same way
+                                  (release 1.1)
+``attock_pic_shift_CORNER.lib``   timing view of the test mode, cell ``attock_pic`` in library
+                                  ``attock_pic_shift_CORNER`` (release 1.1)
 ``attock_pic_CORNER.spef``        parasitics of the routed block at that corner
 ``attock_row.v``                  netlist of the four-instance row, described below
 ``manifest.json``                 every file above with its view, corner or mode, size and
@@ -367,7 +448,8 @@ Each view is written in a session of its own, with only that corner's libraries 
 parasitics. With several corners loaded, the fast view would get the slow clock-to-output and
 hide hold at the top. The constraints are the block's functional ones without their
 ``set_driving_cell`` lines, since a driving cell on the clock port would be counted into every
-arc. ``test_mode`` and ``scan_en`` are held at 0, so the views describe functional timing only.
+arc. ``test_mode`` and ``scan_en`` are held at 0, so these views describe functional timing
+only. The shift views of release 1.1 are described under Scan timing.
 
 Delay arcs (clock-to-output and the forwarded ring clock) hold nominal delays, each with a late
 table and an early one. The early table sits in the timing group that carries an ``sdf_cond``,
@@ -458,6 +540,156 @@ and the flat timing joins the halves at the abutted pin. A timer that annotates 
 SPEF only on nets driven inside that instance loses the receiving half of every ring net and
 reads the hold at the west end short, so the figures above come from a timer that joins them.
 
+Scan timing
+===========
+
+The chip times its scan shift through each instance, so release 1.1 also delivers timing views
+of the test mode. They are written from release 1.1's routed database like the functional views,
+one corner per session with that corner's libraries and parasitics alone, and checked against
+the routed netlist in the same way. Release 1.0 has no such views.
+
+Shift views
+-----------
+
+``attock_pic_shift_CORNER.lib`` holds the cell ``attock_pic`` in library
+``attock_pic_shift_CORNER``. Its constraints are ``attock_pic_shift_views.sdc``, the test mode
+at 25 MHz on both clocks with the 40% port budgets of ``shift`` and no driving cells. They differ
+from the sign-off constraints of ``shift`` in one respect: neither ``scan_en`` nor ``test_mode``
+is held by case analysis.
+
+``scan_en`` is left free because the tester switches it between shift and capture at the test
+clock. It is timed as an input of ``clk`` at the compute side and of the ring clock at the ring
+node, so the views carry its setup and hold at every scan flop, clock gate and memory enable that
+it reaches. ``test_mode`` only selects the reset bypass. A test sets it once and keeps it, so
+holding it at 1 would describe the test mode as well, but the views would then lose its checks
+at the reset pins, which a chip that drives it from a test register must meet. We therefore time
+it like ``scan_en``. With both free, every path of the test mode is among the arcs, and so are
+paths that only exist with ``test_mode`` at 0 (through the reset synchronizers). At 40 ns those
+are far from binding.
+
+=============================  ==============================  ===================================
+ports                          arcs                            clock edge at the pin
+=============================  ==============================  ===================================
+``scan_in[0]`` to ``[6]``      setup and hold                  ``clk``, rising
+``scan_in[7]``                 setup and hold                  ``ring_in_clk``, falling
+``scan_out[0]`` to ``[6]``     clock-to-output                 ``clk``, rising
+``scan_out[7]``                clock-to-output                 ``ring_in_clk``, rising
+``scan_en``, ``test_mode``     setup and hold                  ``clk``, rising, and
+                                                               ``ring_in_clk``, rising and falling
+other ports                    as in the functional views,
+                               at 25 MHz
+=============================  ==============================  ===================================
+
+``scan_in[7]`` and ``scan_en`` meet the falling edge of the ring clock because the ring chain
+starts with the ring node's falling-edge flops. Both therefore have half a period, not a whole
+one, after a rising edge of the tester's ring clock.
+
+Timing shift and capture at the chip
+------------------------------------
+
+Time the test mode with the shift views and the chip's own test constraints:
+
+* Both clocks at 25 MHz and propagated, ``clk`` on the four ``clk`` pins and the ring clock into
+  ``ring_in_clk`` of ``u_pic0``, from where the row forwards it.
+* ``scan_en`` and ``test_mode`` as data inputs at the test clock, with no case analysis on them.
+  Their arcs to ``ring_in_clk`` count from the ring clock at that instance's own pin, so a
+  launch on the tester's ring clock must allow for the forwarding delay of the instances to the
+  west (Clocks).
+* Chains 0 to 6 against ``clk`` at the instance's pin, and chain 7 against the ring clock at the
+  instance's ``ring_in_clk`` pin.
+* Propagated clocks and derates as for the functional views (Timing views).
+
+Capture at the tester's 25 MHz is covered by the same views, because with ``scan_en`` free the
+functional paths from the ports to the flops are arcs too. The functional views do not serve for
+capture, since they hold ``test_mode`` at 0 and have no arcs for the two test controls. An
+at-speed capture at 117.96 MHz is not covered by any view.
+
+For example, at the slow corner the hand-off build of release 1.1's layout gives these arcs for
+a sharp edge at both pins. Pairs are for the data rising and falling, and a single figure is
+the larger of the two:
+
+==========================  =========================  =======================================
+arc                         figure                     meaning at the pin
+==========================  =========================  =======================================
+``scan_in[0]`` setup        -0.50 / -0.53 ns           may arrive 0.50 ns after the ``clk``
+                                                       edge and still be shifted in
+``scan_in[0]`` hold         0.74 / 0.80 ns             must not change until 0.80 ns after it
+``scan_out[0]``             2.36 / 2.25 ns             after the rising ``clk`` edge
+``scan_in[7]`` setup, hold  0.00 and 0.20 ns           against the falling ring clock edge
+``scan_out[7]``             1.30 / 1.25 ns             after the rising ring clock edge
+``scan_en`` to ``clk``      setup 1.66, hold 0.74 ns   rising edge
+``scan_en`` to ring clock   setup 1.53, hold -0.79 ns  falling edge
+``test_mode`` to ``clk``    setup 2.52, hold 0.08 ns   rising edge
+==========================  =========================  =======================================
+
+The hold arcs of the ``clk`` inputs carry the clock tree's insertion, about 1.3 ns at this
+corner. A tester flop that is clocked when the edge reaches the ``clk`` pin must therefore take
+at least 0.80 ns, plus the 0.05 ns hold uncertainty, to bring a new bit to ``scan_in[0]``, and
+it has the whole period plus 0.50 ns, less the 0.25 ns setup uncertainty, to do so. A change of
+``scan_en`` launched on a rising ring clock edge must reach the ring node within 20 ns less
+1.53 ns and the uncertainty.
+
+Model accuracy in shift
+-----------------------
+
+``make check-models`` compares the shift views exactly as it does the functional ones, with
+``attock_pic_shift_views.sdc`` in place of the functional constraints. Every arc is within
+100 ps of the routed netlist at every corner:
+
+=================  ====  =======  ================  ===========================================
+corner             arcs  figures  worst difference  worst on the scan ports and test controls
+=================  ====  =======  ================  ===========================================
+slow_1p08V_125C    242   940      +70 ps            +3 ps, ``scan_out[5]``
+typ_1p20V_25C      242   940      +47 ps            +2 ps, ``scan_out[2]``
+fast_1p32V_m40C    242   940      +31 ps            +1 ps, ``scan_out[5]``
+=================  ====  =======  ================  ===========================================
+
+The worst differences are the ring outputs' late arrival after the falling ring clock edge,
+as in the functional views, which share those arcs. The shift views have 18 arcs more than the
+functional ones: six each for ``scan_en`` and ``test_mode``, and six hold and falling-edge arcs
+of the two resets, which reach the flops straight from their pins in the test mode.
+
+The row in shift
+----------------
+
+``make row-timing-shift`` times ``attock_row`` in the test mode at 25 MHz at each corner, once
+with the four instances as the shift view and once as the routed netlist with its SPEF, as
+``make row-timing`` does for the ring (its results are in ``build/eco1/handoff/row_shift``).
+The row has no chain links: every scan port of instance k is the row port with the suffix ``_k``.
+Each instance gets the block's scan budgets, 16 ns and 0 ns from the mean clock arrival at its
+registers. The row has no registers of its own to take that mean from, so the figure that the
+shift view's session measured on the routed block is used in both timings (1.329 ns for ``clk``
+and 0.578 ns for the ring clock at the slow corner). Chains 0 to 6 count from the edge at the
+instance's ``clk`` pin, chain 7 from the ring clock at the instance's ``ring_in_clk`` pin, after
+the instances to its west have forwarded it, and the test controls from both.
+
+The check fails where the two timings of a part differ by more than 100 ps, where a part is
+timed in only one of them, or where any part has negative slack. The parts are chains 0 to 6,
+chain 7 and the test controls of each instance. Worst over the row:
+
+===============  =====  =========  =========  ==========  ===================================
+corner           check  views      netlists   difference  worst part
+===============  =====  =========  =========  ==========  ===================================
+slow_1p08V_125C  setup  1.015 ns   1.018 ns   -4 ps       ``u_pic3``, ``scan_en`` at the ring
+                                                          node
+slow_1p08V_125C  hold   0.083 ns   0.099 ns   -16 ps      the same
+typ_1p20V_25C    setup  2.054 ns   2.053 ns   +1 ps       the same
+typ_1p20V_25C    hold   0.051 ns   0.064 ns   -13 ps      the same
+fast_1p32V_m40C  setup  2.695 ns   2.695 ns   +0 ps       the same
+fast_1p32V_m40C  hold   0.030 ns   0.044 ns   -14 ps      the same
+===============  =====  =========  =========  ==========  ===================================
+
+The two timings agree within 16 ps on every part at every corner. Chains 0 to 6 read the same
+slack in every instance (22.202 ns setup and 0.396 ns hold at the slow corner). The parts
+timed against the forwarded ring clock lose slack from west to east. At the slow corner the
+hold of the test controls at the ring node reads 0.565, 0.357, 0.220 and 0.083 ns from
+``u_pic0`` to ``u_pic3``, and the setup of chain 7 3.160, 3.057, 2.827 and 2.597 ns. For hold
+the timer takes the forwarded clock early at the instance's pin and late at its flops, and the
+reverse for setup, and it gives no credit for the path that both share through the instances to
+the west. From ``u_pic1`` on, each instance takes about 0.14 ns off that hold at the slow corner
+and 0.055 ns at the fast one. Four instances fit, but a longer row timed this way would need
+``scan_en`` and ``test_mode`` held past the 0 ns budget at the east end.
+
 Checks and how they fail
 ========================
 
@@ -465,25 +697,38 @@ Each target fails on a check that cannot run. Each also has a fault in the hand-
 the sign-off configuration, which the sign-off run plants in a copy of the built views and
 expects the target to fail on:
 
-================  ===============================================  ================================
-target            fault                                            expected message
-================  ===============================================  ================================
-``check-lef``     ``ring_out_data[1]`` moved up by 0.42 um in the  ``CHECK lef FAIL``
-                  abstract
-``check-models``  clock-to-output of ``m_axis_tvalid`` 20% late    ``models: slow_1p08V_125C:
-                  in the slow view                                 FAIL``
-``row-timing``    ring outputs of the slow view 20% late, with     the models and the netlists
-                  the netlists as routed                           disagree on the ring
-================  ===============================================  ================================
+====================  ===============================================  ================================
+target                fault                                            expected message
+====================  ===============================================  ================================
+``check-lef``         ``ring_out_data[1]`` moved up by 0.42 um in the  ``CHECK lef FAIL``
+                      abstract
+``check-models``      clock-to-output of ``m_axis_tvalid`` 20% late    ``models: slow_1p08V_125C:
+                      in the slow view                                 FAIL``
+``row-timing``        ring outputs of the slow view 20% late, with     the models and the netlists
+                      the netlists as routed                           disagree on the ring
+``check-models``      clock-to-output of ``scan_out[0]`` to ``[6]``    ``models:
+                      20% late in the slow shift view                  shift_slow_1p08V_125C: FAIL``
+``row-timing-shift``  the same fault, with the netlists as routed      the models and the netlists
+                                                                       disagree on the scan ports
+====================  ===============================================  ================================
 
 In run 08 the sign-off run planted the faults of ``check-lef`` and ``row-timing``, and both
-targets failed with the expected message. The fault of ``check-models`` is planted only in a
-release run, so it has not been seen to fail on the run-08 views. The row's netlist step alone
-was also run on a copy of the run-08 abstract with ``ring_out_data[1]`` moved up by 0.42 um,
+targets failed with the expected message. The functional fault of ``check-models`` is planted
+only in a release run, so it has not been seen to fail on the run-08 views. The row's netlist
+step alone was also run on a copy of the run-08 abstract with ``ring_out_data[1]`` moved up by 0.42 um,
 and it stopped as it should::
 
     row: ring_in_data[1] [('Metal3', 518.18, 518.38)] and ring_out_data[1] [('Metal3', 518.6, 518.8)] do not meet
     row: attock_pic does not abut west to east
+
+The two faults of the shift views were planted by hand in a copy of the hand-off build of
+release 1.1's layout, each with its own build line and command. ``check-models`` ended with
+``models: shift_slow_1p08V_125C: FAIL, 56 faults``, the scan outputs of chains 0 to 6 reading up
+to 591 ps late, and ``row-timing-shift`` with ``row: the models and the netlists disagree on the
+scan ports by more than 100 ps`` on chains 0 to 6 of all four instances (573 ps of setup). On the
+clean copy both commands passed, and so did the command of the functional fault of
+``check-models``, which now compares the slow shift view as well. Like that fault, the one of
+``check-models`` in shift is planted only in a release run.
 
 ``make handoff`` also stops on a session that stops, on driving cells left in the constraints
 of the views, and on a flow DEF that is not the layout of the copied database.
@@ -504,15 +749,22 @@ What the views do not cover
   either.
 * ATPG. No pattern set has been generated, because the flow has no ATPG step. The chains are
   checked only by the scan shift simulation, which flushes every chain.
-* Scan shift timing. The views describe functional timing only. ``attock_pic_shift.sdc`` is
-  delivered for timing shift on the netlist with its SPEF, and the row was not timed in shift.
+* Scan timing of release 1.0. Only release 1.1 has shift views and a timing of the row in
+  shift (see Scan timing). For release 1.0, ``attock_pic_shift.sdc`` serves to time shift on
+  the netlist with its SPEF.
+* At-speed capture. The shift views are made at 25 MHz and the functional views hold
+  ``test_mode`` at 0, so no view times a capture cycle at 117.96 MHz.
 * Noise and crosstalk. Couplings are kept in the SPEF but timed as grounded capacitance.
-* Power views. The Liberty views carry no power data, and the row's IR drop depends on the
-  chip's grid above TopMetal1.
+* Idle power in the models. The models' internal power stands for full load whenever the
+  clocks run, so a chip-level analysis that clocks an idle instance reads 28.64 mW where it
+  draws 0.888 mW (typical corner). The figures rest on wires estimated from the placement, at
+  every corner, and leave out glitch power. The row's IR drop depends on the chip's grid above
+  TopMetal1.
 * The row's layout. There is no row GDS, so DRC across the abutment and the antenna ratio of the
   joined ring nets are not checked at the row level.
-* The row's other ports. The row's timing reports the ring alone. Its ``clk`` ports are timed
-  with equal arrival at the four pins, so the baseband's own tree and its skew between the
-  instances are not included.
+* The row's other ports. The row's functional timing reports the ring alone, and its timing in
+  shift the scan ports and the test controls. Its ``clk`` ports are timed with equal arrival at
+  the four pins, so the baseband's own tree and its skew between the instances are not
+  included.
 * The abstract check. ``make check-lef`` does not judge the TopMetal1 obstruction between the
   straps or the antenna data of the pins.

@@ -10,8 +10,34 @@ committed = "views/1.1/attock_pic.lef"
 built = "$handoff/attock_pic.lef"
 
 [[rebuilt]]
-committed = "views/1.1/attock_pic_*.lib"
-built = "$handoff/attock_pic_*.lib"
+committed = "views/1.1/attock_pic_slow_1p08V_125C.lib"
+built = "$handoff/attock_pic_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/1.1/attock_pic_typ_1p20V_25C.lib"
+built = "$handoff/attock_pic_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/1.1/attock_pic_fast_1p32V_m40C.lib"
+built = "$handoff/attock_pic_fast_1p32V_m40C.lib"
+
+# Release 1.1.1's models in views/1.1.1, copied by make eco1-model-views: the functional ones with
+# power, and the shift ones
+[[rebuilt]]
+committed = "views/1.1.1/attock_pic_slow_1p08V_125C.lib"
+built = "$handoff/power/attock_pic_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/1.1.1/attock_pic_typ_1p20V_25C.lib"
+built = "$handoff/power/attock_pic_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/1.1.1/attock_pic_fast_1p32V_m40C.lib"
+built = "$handoff/power/attock_pic_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/1.1.1/attock_pic_shift_*.lib"
+built = "$handoff/attock_pic_shift_*.lib"
 
 # Each fault damages a built view in the copy and runs the check on it. Every built prerequisite
 # is passed to make with -o, and the results go to a folder of their own, so that nothing is
@@ -39,7 +65,8 @@ name = "eco1_model_arc_late"
 build = "python3 handoff/alter_view.py arc $handoff/attock_pic_slow_1p08V_125C.lib m_axis_tvalid --related clk --factor 1.2"
 command = """make ECO=eco1 HANDOFF_CORNERS=slow_1p08V_125C MODEL_CHECKS=$handoff/models_fault \
     -o $handoff/attock_pic_slow_1p08V_125C.lib -o $handoff/attock_pic.v -o $handoff/attock_pic_slow_1p08V_125C.spef \
-    -o $handoff/attock_pic_func.sdc check-models"""
+    -o $handoff/attock_pic_func.sdc -o $handoff/attock_pic_shift_slow_1p08V_125C.lib \
+    -o $handoff/attock_pic_shift_views.sdc check-models"""
 says = "models: slow_1p08V_125C: FAIL"
 needs = ["$handoff/attock_pic.v", "$handoff/attock_pic_slow_1p08V_125C.spef"]
 release = true
@@ -62,3 +89,35 @@ command = """make ECO=eco1 HANDOFF_CORNERS=slow_1p08V_125C CLEAR_PATH=$handoff/c
     -o $handoff/attock_pic.v -o $handoff/attock_pic_slow_1p08V_125C.spef -o $handoff/attock_pic_func.sdc clear-path"""
 says = "clear path: found 0 of the 25 pins of the clear logic"
 needs = ["build/handoff/attock_pic.v", "$handoff/attock_pic.v", "$handoff/attock_pic_slow_1p08V_125C.spef"]
+
+# slow shift model, with the clock-to-output of chains 0 to 6 20% late
+[[fault]]
+name = "eco1_shift_model_arc_late"
+build = "python3 handoff/alter_view.py arc $handoff/attock_pic_shift_slow_1p08V_125C.lib scan_out --related clk --factor 1.2"
+command = """make ECO=eco1 HANDOFF_CORNERS=slow_1p08V_125C MODEL_CHECKS=$handoff/models_shift_fault \
+    -o $handoff/attock_pic_shift_slow_1p08V_125C.lib -o $handoff/attock_pic_slow_1p08V_125C.lib -o $handoff/attock_pic.v \
+    -o $handoff/attock_pic_slow_1p08V_125C.spef -o $handoff/attock_pic_func.sdc -o $handoff/attock_pic_shift_views.sdc \
+    check-models"""
+says = "models: shift_slow_1p08V_125C: FAIL"
+needs = ["$handoff/attock_pic.v", "$handoff/attock_pic_slow_1p08V_125C.spef"]
+release = true
+
+# row in shift, with the same late scan outputs in the slow shift model while the netlists stay as routed
+[[fault]]
+name = "eco1_row_shift_model_late"
+build = "python3 handoff/alter_view.py arc $handoff/attock_pic_shift_slow_1p08V_125C.lib scan_out --related clk --factor 1.2"
+command = """make ECO=eco1 HANDOFF_CORNERS=slow_1p08V_125C ROW_SHIFT_RESULTS=$handoff/row_shift_fault \
+    -o $handoff/attock_row.v -o $handoff/attock_pic_shift_slow_1p08V_125C.lib -o $handoff/attock_pic.v \
+    -o $handoff/attock_pic_slow_1p08V_125C.spef -o $handoff/logs/model_shift_slow_1p08V_125C.log row-timing-shift"""
+says = "the models and the netlists disagree on the scan ports"
+needs = ["$handoff/attock_pic.v", "$handoff/attock_pic_slow_1p08V_125C.spef"]
+
+# slow model with power, with its leakage set to 1 W
+[[fault]]
+name = "eco1_model_leakage_wrong"
+build = "sed -i 's/cell_leakage_power : [0-9.e+-]*;/cell_leakage_power : 1.0;/' $handoff/power/attock_pic_slow_1p08V_125C.lib"
+command = """make ECO=eco1 HANDOFF_CORNERS=slow_1p08V_125C -o $handoff/attock_pic_slow_1p08V_125C.lib \
+    -o $handoff/power/attock_pic_slow_1p08V_125C.lib -o $handoff/power/analysis/slow_1p08V_125C/groups.json \
+    -o build/eco1/power/final/load/groups.json check-model-power"""
+says = "CHECK model-power FAIL"
+needs = ["$handoff/power/analysis/slow_1p08V_125C/instances.rpt", "build/eco1/power/final/load/instances.rpt"]
