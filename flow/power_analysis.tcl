@@ -1,20 +1,28 @@
 # Power of a laid-out stage with the activity of one simulation window, at the typical corner
+# unless CORNER names another
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set reports $::env(POWER_REPORTS)
 set corner typ_1p20V_25C
+if {[info exists ::env(CORNER)]} {
+    set corner $::env(CORNER)
+}
+
+# The kit characterizes the SRAMs' fast corner at -55 C.
+set sram_corner [string map {_m40C _m55C} $corner]
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$corner.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$corner.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$sram_corner.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram_corner.lib
 read_def $::env(POWER_DEF)
 read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
 
-# wires from the placement
+# Wires come from the placement at every corner, so that the corners differ by their libraries
+# alone.
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

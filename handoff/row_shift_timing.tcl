@@ -1,24 +1,5 @@
 # Scan timing of attock_row in test mode at one corner, on the shift models or on the routed netlists
-set_thread_count 4
-set kind $::env(VIEW)
-set result $::env(RESULT)
-
-foreach library $::env(LIBERTY) {
-    read_liberty $library
-}
-read_verilog $::env(ROW_NETLIST)
-if {$kind eq "netlist"} {
-    read_verilog $::env(BLOCK_NETLIST)
-    link_design -hier attock_row
-} else {
-    link_design attock_row
-}
-set row_instances [lsort [lmap cell [get_cells u_pic*] { get_full_name $cell }]]
-if {$kind eq "netlist"} {
-    foreach instance $row_instances {
-        read_spef -path $instance $::env(PARASITICS)
-    }
-}
+source [file join [file dirname [info script]] row_load.tcl]
 read_sdc [file join [file dirname [info script]] row_shift.sdc]
 
 # Row ports of each part of an instance: chains 0 to 6 on clk, chain 7 on the ring clock, and
