@@ -153,12 +153,13 @@ ROW_TIMING = ROW_NETLIST=$(HANDOFF)/attock_row.v RESULT=$@ laypnr -exit handoff/
     > $(HANDOFF_LOGS)/row_$(notdir $(basename $@)).log 2>&1 \
     || { status=$$?; $(call tool_failed,laypnr,$(HANDOFF_LOGS)/row_$(notdir $(basename $@)).log); }
 
-$(ROW_RESULTS)/%_model.txt: $(HANDOFF)/attock_row.v $(HANDOFF)/attock_pic_%.lib handoff/row.sdc handoff/row_timing.tcl
+$(ROW_RESULTS)/%_model.txt: $(HANDOFF)/attock_row.v $(HANDOFF)/attock_pic_%.lib handoff/row.sdc handoff/row_timing.tcl \
+        handoff/row_load.tcl
 	mkdir -p $(@D) $(HANDOFF_LOGS)
 	VIEW=model LIBERTY="$(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_$*.lib $(HANDOFF)/attock_pic_$*.lib" $(ROW_TIMING)
 
 $(ROW_RESULTS)/%_netlist.txt: $(HANDOFF)/attock_row.v $(HANDOFF)/attock_pic.v $(HANDOFF)/attock_pic_%.spef \
-        handoff/row.sdc handoff/row_timing.tcl
+        handoff/row.sdc handoff/row_timing.tcl handoff/row_load.tcl
 	mkdir -p $(@D) $(HANDOFF_LOGS)
 	VIEW=netlist LIBERTY="$(call corner_libs,$*)" BLOCK_NETLIST=$(HANDOFF)/attock_pic.v \
 	    PARASITICS=$(HANDOFF)/attock_pic_$*.spef $(ROW_TIMING)
@@ -240,12 +241,12 @@ ROW_SHIFT_TIMING = ROW_NETLIST=$(HANDOFF)/attock_row.v RESULT=$@ COMPUTE_ARRIVAL
     || { status=$$?; $(call tool_failed,laypnr,$(HANDOFF_LOGS)/row_shift_$(notdir $(basename $@)).log); }
 
 $(ROW_SHIFT_RESULTS)/%_model.txt: $(HANDOFF)/attock_row.v $(HANDOFF)/attock_pic_shift_%.lib \
-        $(HANDOFF_LOGS)/model_shift_%.log handoff/row_shift.sdc handoff/row_shift_timing.tcl
+        $(HANDOFF_LOGS)/model_shift_%.log handoff/row_shift.sdc handoff/row_shift_timing.tcl handoff/row_load.tcl
 	mkdir -p $(@D) $(HANDOFF_LOGS)
 	VIEW=model LIBERTY="$(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_$*.lib $(HANDOFF)/attock_pic_shift_$*.lib" $(ROW_SHIFT_TIMING)
 
 $(ROW_SHIFT_RESULTS)/%_netlist.txt: $(HANDOFF)/attock_row.v $(HANDOFF)/attock_pic.v $(HANDOFF)/attock_pic_%.spef \
-        $(HANDOFF_LOGS)/model_shift_%.log handoff/row_shift.sdc handoff/row_shift_timing.tcl
+        $(HANDOFF_LOGS)/model_shift_%.log handoff/row_shift.sdc handoff/row_shift_timing.tcl handoff/row_load.tcl
 	mkdir -p $(@D) $(HANDOFF_LOGS)
 	VIEW=netlist LIBERTY="$(call corner_libs,$*)" BLOCK_NETLIST=$(HANDOFF)/attock_pic.v \
 	    PARASITICS=$(HANDOFF)/attock_pic_$*.spef $(ROW_SHIFT_TIMING)

@@ -25,7 +25,7 @@ $(MODEL_POWER_LOAD)/activity.vcd $(MODEL_POWER_LOAD)/groups.json $(MODEL_POWER_R
 model-power: $(foreach corner,$(HANDOFF_CORNERS),$(MODEL_POWER)/attock_pic_$(corner).lib)
 
 $(MODEL_POWER_ANALYSIS)/%/groups.json: $(MODEL_POWER_LOAD)/activity.vcd $(MODEL_POWER_RUN)/design.def handoff/power.tcl \
-        constraints/func.sdc
+        flow/power_analysis.tcl constraints/func.sdc
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	CORNER=$* POWER_REPORTS=$(@D) POWER_DEF=$(MODEL_POWER_RUN)/design.def POWER_SCOPE=$(POWER_SCOPE) \
