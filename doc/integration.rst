@@ -18,13 +18,17 @@ clock-gating checks, the scan shift simulation, the floorplan check and idle pow
 hand-off checks (``make check-lef``, ``make check-models`` and ``make row-timing``) ran on the
 same layout in that run and passed.
 
-Release 1.1 changes none of what follows but the Liberty models, and adds timing views of the
-test mode (see Scan timing). Its layout is release 1.0's
+Release 1.1 changes none of what follows but the Liberty models. Its layout is release 1.0's
 with 1,064 cells added and wired in (run 11, commit fd28385), and its abstract is release 1.0's,
 checked statement by statement, so the row, the pins, the supplies and the clock tree below hold
 as they are. Time the row with the models in ``views/1.1/``: the row check of run 11 read the ring
 west entry's hold at +0.501 / +0.282 / +0.158 ns on those models, the links within 89 ps of the
 netlists, and the ring's setup through the row at +2.796 / +3.220 / +3.401 ns.
+
+Release 1.1.1 is release 1.1's layout, byte for byte, with two sets of models in
+``views/1.1.1/``: release 1.1's functional models with the block's power added, and timing
+models of the test mode. Use them in place of ``views/1.1/`` (see Power in the models and Scan
+timing). Their figures come from the hand-off build of commit af62cf4.
 
 Outline and placement
 =====================
@@ -306,8 +310,9 @@ instance, and the row draws four times as much.
 Power in the models
 -------------------
 
-Release 1.1's models are also built with power data, into ``build/eco1/handoff/power``
-(``make eco1-model-power``). Each is the timing model of its corner, unchanged line for line,
+Release 1.1.1's functional models are release 1.1's with power data, built into
+``build/eco1/handoff/power`` (``make eco1-model-power``) and committed in ``views/1.1.1/``.
+Each is the timing model of its corner, unchanged line for line,
 with three statements added: the block's leakage as ``cell_leakage_power``, and its dynamic
 power at full load as ``internal_power`` on ``clk`` and on ``ring_in_clk``. A chip-level power
 analysis that clocks the row at 117.96 MHz and 25 MHz then counts each instance as it draws
@@ -346,17 +351,18 @@ fast_1p32V_m40C    25.46      10.35      35.82      303.6       0.602           
 
 For example, 242.8 pJ on each rising edge of ``clk`` at 117.96 MHz is 28.64 mW at the typical
 corner. With the ring's 0.496 mW and the 8.90 uW of leakage that makes 29.15 mW, release 1.1's
-full load in run 12, which equals the first row of the table above. Its 21.10 mW of standard
-cells is 20.60 mW on ``clk``, 0.50 mW on the ring clock and 7 uW of leakage.
+full load in the hand-off build of commit af62cf4, which equals the first row of the table
+above. Its 21.10 mW of standard cells is 20.60 mW on ``clk``, 0.50 mW on the ring clock and 7 uW
+of leakage.
 
-The typical figures are those of release 1.1's idle-power check in run 12 (full-load window,
-final netlist, wires estimated from the placement). For the slow and fast corners we ran the
-same analysis again with the same activity file and that corner's libraries, the kit's -55 C
-SRAM library at the fast corner, rather than scaling the typical figure. A corner takes about
-a minute and a half, and its figure then follows the library's own voltage, pin capacitances
-and internal energies. The wires stay at the placement's estimate at every corner and are not
-spread by 1.12 and 0.88 as in the hand-off's SPEF files. Repeated at the typical corner, the
-same analysis gives the idle-power check's figures to every printed digit.
+The typical figures are those of release 1.1's idle-power check in the same build (full-load
+window, final netlist, wires estimated from the placement). For the slow and fast corners we ran
+the same analysis again with the same activity file and that corner's libraries, the kit's -55 C
+SRAM library at the fast corner, rather than scaling the typical figure. A corner takes about a
+minute and a half, and its figure then follows the library's own voltage, pin capacitances and
+internal energies. The wires stay at the placement's estimate at every corner and are not spread
+by 1.12 and 0.88 as in the hand-off's SPEF files. Repeated at the typical corner, the same
+analysis gives the idle-power check's figures to every printed digit.
 
 Note that the internal power stands for full load whenever the clocks run. An idle instance
 draws 0.888 mW at the typical corner, because the root gate stops its tree, but a model clocked
@@ -401,9 +407,9 @@ file                              contents
 ``attock_pic_CORNER.lib``         timing view, one cell ``attock_pic`` in library
                                   ``attock_pic_CORNER``
 ``attock_pic_shift_views.sdc``    test-mode constraints of the shift views, written the same way
-                                  (release 1.1)
+                                  (release 1.1.1)
 ``attock_pic_shift_CORNER.lib``   timing view of the test mode, cell ``attock_pic`` in library
-                                  ``attock_pic_shift_CORNER`` (release 1.1)
+                                  ``attock_pic_shift_CORNER`` (release 1.1.1)
 ``attock_pic_CORNER.spef``        parasitics of the routed block at that corner
 ``attock_row.v``                  netlist of the four-instance row, described below
 ``manifest.json``                 every file above with its view, corner or mode, size and
@@ -449,7 +455,7 @@ parasitics. With several corners loaded, the fast view would get the slow clock-
 hide hold at the top. The constraints are the block's functional ones without their
 ``set_driving_cell`` lines, since a driving cell on the clock port would be counted into every
 arc. ``test_mode`` and ``scan_en`` are held at 0, so these views describe functional timing
-only. The shift views of release 1.1 are described under Scan timing.
+only. The shift views of release 1.1.1 are described under Scan timing.
 
 Delay arcs (clock-to-output and the forwarded ring clock) hold nominal delays, each with a late
 table and an early one. The early table sits in the timing group that carries an ``sdf_cond``,
@@ -543,8 +549,8 @@ reads the hold at the west end short, so the figures above come from a timer tha
 Scan timing
 ===========
 
-The chip times its scan shift through each instance, so release 1.1 also delivers timing views
-of the test mode. They are written from release 1.1's routed database like the functional views,
+The chip times its scan shift through each instance, so release 1.1.1 also delivers timing
+views of the test mode. They are written from release 1.1's routed database like the functional views,
 one corner per session with that corner's libraries and parasitics alone, and checked against
 the routed netlist in the same way. Release 1.0 has no such views.
 
@@ -749,7 +755,7 @@ What the views do not cover
   either.
 * ATPG. No pattern set has been generated, because the flow has no ATPG step. The chains are
   checked only by the scan shift simulation, which flushes every chain.
-* Scan timing of release 1.0. Only release 1.1 has shift views and a timing of the row in
+* Scan timing of releases 1.0 and 1.1. Only release 1.1.1 has shift views and a timing of the row in
   shift (see Scan timing). For release 1.0, ``attock_pic_shift.sdc`` serves to time shift on
   the netlist with its SPEF.
 * At-speed capture. The shift views are made at 25 MHz and the functional views hold

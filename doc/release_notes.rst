@@ -2,6 +2,82 @@
 Attock-PIC release notes
 ========================
 
+Release 1.1.1
+=============
+
+Release 1.1.1 keeps release 1.1's layout and adds what chip integration needs next: timing
+views of the test mode, and the block's power in the functional models. The GDS, abstract,
+routed netlist and SPEF are those of release 1.1, byte for byte (the GDS with its dates taken as
+zero), and ``make check-layout-unchanged`` holds them to the sums of release 1.1's release run
+in ``handoff/release_1.1.sha256``. The committed views of releases 1.0 and 1.1 are unchanged.
+The new models are in ``views/1.1.1/``:
+
+==================================  ==========================================================
+file                                contents
+==================================  ==========================================================
+``attock_pic_CORNER.lib``           release 1.1's functional model with the leakage as
+                                    ``cell_leakage_power`` and the full-load power as internal
+                                    power on ``clk`` and ``ring_in_clk``
+``attock_pic_shift_CORNER.lib``     timing model of the test mode at 25 MHz, with ``scan_en``
+                                    and ``test_mode`` as timed inputs
+==================================  ==========================================================
+
+How to time shift and capture with them, and how each power figure was made, is in the
+integration notes (Scan timing, and Power in the models).
+
+Release 1.1.1 also settles why release 1.1's sign-off failed one fault in run 12. The clean run
+of the scan-shift fault ran in a copy of the build folder that had no
+``build/eco1/flow/scan_lengths.mem``: only the own scan-shift check made that file, after the
+sign-off, and the fault's command tells make not to make it. ``make signoff`` now makes every
+built file that a fault takes as given before the sign-off starts, and every own check prints the
+exit status and the end of the log of a tool that fails (run 13).
+
+The testbench gains a case in the fingers run that settles every path's estimate one LSB under
+its target. It catches a mutant that an extra draw (seed 2) had left alive in both releases,
+bit 1 of the estimator's difference held at 1, and the case goes into release 1.0's bench and,
+through the patch, into release 1.1's.
+
+Figures
+-------
+
+The model and row figures come from the hand-off build of commit af62cf4
+(``make eco1-model-views``), whose layout views equal release 1.1's.
+
+====================================  ==========================================================
+figure                                slow / typical / fast
+====================================  ==========================================================
+shift models against the netlist      +70 / +47 / +31 ps worst over 242 arcs, +3 / +2 / +1 ps
+                                      on the scan ports and test controls
+shift row, models against netlists    within 16 ps at every corner; worst setup +1.015 /
+                                      +2.054 / +2.695 ns and hold +0.083 / +0.051 / +0.030 ns
+                                      (``scan_en`` at the east instance's ring node)
+leakage in the models                 42.23 / 8.90 / 20.63 uW
+``clk`` internal power                197.5 / 242.8 / 303.6 pJ a cycle (23.30 / 28.64 /
+                                      35.82 mW at 117.96 MHz)
+``ring_in_clk`` internal power        15.86 / 19.82 / 24.08 pJ a cycle (0.396 / 0.496 /
+                                      0.602 mW at 25 MHz)
+functional models                     unchanged from release 1.1 but for the power statements
+====================================  ==========================================================
+
+Known limitations
+-----------------
+
+* The internal power stands for full load whenever the clocks run. An idle instance draws
+  0.888 mW at the typical corner, while a model clocked at 117.96 MHz reads 28.64 mW, so a
+  chip-level figure must weight the window share (integration notes, Power in the models). The
+  power rests on wires estimated from the placement at every corner and leaves out glitches.
+* In the row's shift timing the parts timed against the forwarded ring clock lose hold from west
+  to east, because the timer gives no credit for the clock path that the instances share. Four
+  instances pass (+0.030 ns at the fast corner at the east end), and a longer row timed the same
+  way would not.
+* The shift views are made at 25 MHz. No view covers an at-speed capture at 117.96 MHz, and
+  release 1.0 has no shift views.
+* The extra seed-2 draw leaves five other survivors in both releases (``capture_busy`` stuck at
+  0, the root clock gate's test enable inverted, one ring mailbox data bit stuck at 0, and two
+  in the pass control). The sign-off draws still catch 28 of 30 and 20 of 20.
+* The limitations of releases 1.1 and 1.0 below hold too, except the two that release 1.1.1
+  closes: the missing shift-mode and power data in the models, and the state-bit survivor.
+
 Release 1.1
 ===========
 
