@@ -28,7 +28,8 @@ netlists, and the ring's setup through the row at +2.796 / +3.220 / +3.401 ns.
 Release 1.1.1 is release 1.1's layout, byte for byte, with two sets of models in
 ``views/1.1.1/``: release 1.1's functional models with the block's power added, and timing
 models of the test mode. Use them in place of ``views/1.1/`` (see Power in the models and Scan
-timing). Their figures come from the hand-off build of commit af62cf4.
+timing). Their figures come from the hand-off build of commit af62cf4, and the release run of
+release 1.1.1 (run 14, commit a7e881f) repeated them and held the committed models to its own.
 
 Outline and placement
 =====================

@@ -25,6 +25,12 @@ file                                contents
 How to time shift and capture with them, and how each power figure was made, is in the
 integration notes (Scan timing, and Power in the models).
 
+The release run is run 14 (``make signoff SIGNOFF_FLAGS=--release RUN=14`` from an empty build
+folder on the release commit a7e881f). It ended in ``SIGNOFF PASS attock_pic: 32 passed; not
+applicable: frozen, levels`` for release 1.0 and ``SIGNOFF PASS attock_pic_eco1: 33 passed; not
+applicable: levels`` for the layout of releases 1.1 and 1.1.1, with every own check of both
+passing, the new shift-model, shift-row, power and layout checks included.
+
 Release 1.1.1 also settles why release 1.1's sign-off failed one fault in run 12. The clean run
 of the scan-shift fault ran in a copy of the build folder that had no
 ``build/eco1/flow/scan_lengths.mem``: only the own scan-shift check made that file, after the
@@ -41,7 +47,7 @@ Figures
 -------
 
 The model and row figures come from the hand-off build of commit af62cf4
-(``make eco1-model-views``), whose layout views equal release 1.1's.
+(``make eco1-model-views``), whose layout views equal release 1.1's, and run 14 repeated them.
 
 ====================================  ==========================================================
 figure                                slow / typical / fast

@@ -13,8 +13,9 @@ since its log was not kept. Run 07's slack is the final stage's own, because its
 stopped; the other sign-off rows give sign-off's. Runs 10 and 11 are release 1.1's engineering
 change on run 09's routed database: run 10's figures are the ECO stage's own extraction for the
 chosen trial, and run 11's are those of the ECO configuration's sign-off (``ECO1 s-o``). The
-ECO keeps release 1.0's global routes, so it has no overflow figure. Runs 12 and 13 built both
-releases, and their rows give release 1.1's figures (release 1.0's equal run 08's).
+ECO keeps release 1.0's global routes, so it has no overflow figure. Runs 12, 13 and 14 built
+both layouts, and their rows give release 1.1's figures (release 1.0's equal run 08's). Run 14
+is the release run of release 1.1.1, which keeps release 1.1's layout.
 
 ===  =======  =======  =========  ========  ========  =========  ========  ===  ===============  =====  ================================
 run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  cell area (um2)  util.  record
@@ -32,6 +33,7 @@ run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  
 11   fd28385  5        ECO1 s-o   +0.661    0         +0.055     --        0    564,008          59.5%  `11-eco1-signoff.rst`_
 12   0d56460  5        release    +0.661    0         +0.055     --        0    564,008          59.5%  `12-release-1.1.rst`_
 13   e48904c  5        release    +0.661    0         +0.055     --        0    564,008          59.5%  `13-fault-inputs.rst`_
+14   a7e881f  5        release    +0.661    0         +0.055     --        0    564,008          59.5%  `14-release-1.1.1.rst`_
 ===  =======  =======  =========  ========  ========  =========  ========  ===  ===============  =====  ================================
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
@@ -47,3 +49,4 @@ run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  
 .. _11-eco1-signoff.rst: 11-eco1-signoff.rst
 .. _12-release-1.1.rst: 12-release-1.1.rst
 .. _13-fault-inputs.rst: 13-fault-inputs.rst
+.. _14-release-1.1.1.rst: 14-release-1.1.1.rst
