@@ -754,6 +754,9 @@ What the views do not cover
   density rules out, so the block has no fill and its density was not checked. The abstract
   obstructs Metal1 to TopMetal1 over the whole block, so the chip's fill cannot reach inside it
   either.
+* The kit's extra DRC rules at a release. A release sign-off of a block over 10,000 cells leaves
+  them out. The record runs 08 (release 1.0) and 11 (releases 1.1 and 1.1.1, the same layout)
+  ran them, and they passed.
 * ATPG. No pattern set has been generated, because the flow has no ATPG step. The chains are
   checked only by the scan shift simulation, which flushes every chain.
 * Scan timing of releases 1.0 and 1.1. Only release 1.1.1 has shift views and a timing of the row in

@@ -81,6 +81,9 @@ Known limitations
 * The extra seed-2 draw leaves five other survivors in both releases (``capture_busy`` stuck at
   0, the root clock gate's test enable inverted, one ring mailbox data bit stuck at 0, and two
   in the pass control). The sign-off draws still catch 28 of 30 and 20 of 20.
+* The release sign-off's DRC leaves out the kit's extra rules for a block of over 10,000 cells
+  (a note of runs 09, 12, 13 and 14). They ran in run 11 on the same layout, byte for byte, and
+  passed. The density rules are not checked in any run.
 * The limitations of releases 1.1 and 1.0 below hold too, except the two that release 1.1.1
   closes: the missing shift-mode and power data in the models, and the state-bit survivor.
 
