@@ -2,15 +2,17 @@
 """Leakage and clock-pin internal power of the attock_pic Liberty models, and their check."""
 
 import argparse
-import json
 import re
 import sys
 from pathlib import Path
 
+# The power reports are those of the idle-power check, so its readers serve here too.
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+from idle_power import CheckError, plain, power_rows, read_json, read_text  # noqa: E402
+
 CHECK = "model-power"
 CELL = "attock_pic"
 CLOCK_PINS = {"clk": "clk", "ring": "ring_in_clk"}
-POWER_ROW = re.compile(r"^\s*([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+(\S+)\s*$")
 SCALE = {"f": 1e-15, "p": 1e-12, "n": 1e-9, "u": 1e-6, "m": 1e-3, "": 1.0, "k": 1e3}
 
 # Models are written to seven digits, and the timer must give back each figure within 1%.
@@ -20,28 +22,6 @@ READBACK_TOLERANCE = 0.01
 # The repeated analysis at the typical corner must give the idle-power check's figures to their
 # printed digits.
 RERUN_TOLERANCE = 1e-5
-
-
-class CheckError(Exception):
-    pass
-
-
-def read_text(path, what):
-    try:
-        return Path(path).read_text(encoding="utf-8", errors="replace")
-    except OSError as error:
-        raise CheckError(f"cannot read {what} {path}: {error.strerror}")
-
-
-def read_json(path, what):
-    try:
-        return json.loads(read_text(path, what))
-    except json.JSONDecodeError as error:
-        raise CheckError(f"{what} {path} is not readable JSON: {error}")
-
-
-def plain(name):
-    return name.replace("\\", "")
 
 
 def clock_periods(design):
@@ -74,14 +54,10 @@ def figures(reports, domain_file):
         raise CheckError(f"{domain_file} lists no cell")
     ring_dynamic = 0.0
     seen = set()
-    for line in read_text(reports / "instances.rpt", "instance power report").splitlines():
-        match = POWER_ROW.match(line)
-        if not match:
-            continue
-        name = plain(match.group(5))
+    for name, (internal, switching, _, _) in power_rows(reports / "instances.rpt", "instance power report"):
         if name in ring_names:
             seen.add(name)
-            ring_dynamic += float(match.group(1)) + float(match.group(2))
+            ring_dynamic += internal + switching
     missing = ring_names - seen
     if missing:
         raise CheckError(f"{len(missing)} cells of the ring domain are not in {reports / 'instances.rpt'}, "
