@@ -23,6 +23,7 @@ proc stage_done {summary} {
         eco {placement routed route_violations antennas}
         eco1 {placement routed route_violations antennas}
         final {placement clocked routed route_violations antennas}
+        stage_budget {}
     } $::env(STAGE)]
     check_run -note [list $::env(STAGE) pass $summary] $checks
 }
