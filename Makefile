@@ -184,6 +184,13 @@ endif
 check-floorplan:
 	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK) --settings flow/setup.tcl $(addprefix --lef ,$(CELL_LEFS))
 
+# Register-to-register stages over the logic budget at placement, where the flow holds the report
+# script (release 2.0's does)
+.PHONY: stage-budget
+stage-budget: $(FLOW)/place.odb flow/stage_budget.tcl
+	$(call LAYOUT,stage_budget)
+	grep '^stage_budget:' $(FLOW)/logs/stage_budget.log
+
 # landing checks
 QUICK_CHECKS := lock,design,bench,coverage,mutants
 
@@ -194,7 +201,7 @@ signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) --only $(QUICK_CHECKS) --out $(SIGNOFF_QUICK_OUT)
 
 ifeq ($(ECO),)
-ci: model-tests unit-benches signoff-quick place equivalence early check-floorplan eco1-ci
+ci: model-tests unit-benches signoff-quick place equivalence early check-floorplan eco1-ci r2-ci
 else
 ci: model-tests unit-benches signoff-quick
 endif
@@ -262,6 +269,46 @@ eco1-ci: eco1-tree
 # patched copy and the routed database of release 1.0 are up to date.
 eco1-%: eco1-tree $(FLOW)/final.odb
 	$(ECO1) $*
+endif
+
+# Release 2.0, the 137.63 MHz speed grade, builds from a copy of its own: release 1.1's patched
+# sources with the speed grade's change on top. The copy is a whole project that its own make builds
+# as release 1.0 is built, with its build folder linked to build/r2, and sign-off reads the copy's
+# design description rebased to the project's root from build/r2/design.json.
+ifeq ($(ECO),)
+R2_TREE := build/r2/tree
+r2_patch := release2/speed-grade.patch
+R2 := $(MAKE) --no-print-directory -C $(R2_TREE)
+R2_SIGNOFF := signoff/$(TOP)_137m.toml
+
+.PHONY: r2-tree r2-early r2-quick r2-ci check-r2-bench
+r2-tree: $(R2_TREE)/design.json
+$(R2_TREE).hash: FORCE
+	$(call stamp,$(PROJECT_FILES))
+$(R2_TREE)/design.json: $(R2_TREE).hash
+	python3 scripts/eco_tree.py write --patch $(eco1_patch) --patch $(r2_patch) --out $(R2_TREE) \
+	    --design-out build/r2/design.json
+	ln -sfn .. $(R2_TREE)/build
+
+r2-early: r2-tree
+	$(R2) place
+	signoff run $(R2_SIGNOFF) --early build/r2/flow/place.def --out build/signoff/r2.early
+
+r2-quick: r2-tree
+	signoff run $(R2_SIGNOFF) --only $(QUICK_CHECKS) --out build/signoff/r2-quick
+
+# Release 2.0 is judged by release 1.1's top-level testbench and cases, unchanged.
+check-r2-bench: r2-tree eco1-tree
+	python3 scripts/same_bench.py --reference $(ECO1_TREE) --copy $(R2_TREE)
+
+r2-ci: check-r2-bench
+	$(R2) model-tests unit-benches place stage-budget equivalence check-floorplan
+	signoff run $(R2_SIGNOFF) --only $(QUICK_CHECKS) --out build/signoff/r2-quick
+	signoff run $(R2_SIGNOFF) --early build/r2/flow/place.def --out build/signoff/r2.early
+
+# Any other target of release 2.0 (r2-synth, r2-place, r2-gds, r2-checks), made in the copy.
+r2-%: r2-tree
+	$(R2) $*
 endif
 
 clean:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the patched copy of the sources that an engineering change builds from."""
+"""Writes the patched copy of the sources that an engineering change or a later release builds from."""
 
 import argparse
 import json
@@ -56,8 +56,9 @@ def write_cases(staging):
 
 
 # Sign-off and make read the copy's design description from the project's root, so every path in
-# it gets the copy's folder in front, and the bench is pointed at the copy's case files.
-def rebase_design(path, folder):
+# it gets the copy's folder in front, and the bench is pointed at the copy's case files. A copy that
+# is built by its own make keeps its description as it is and gets the rebased one beside it.
+def rebase_design(path, folder, target):
     design = json.loads(path.read_text())
 
     def moved(value):
@@ -80,24 +81,32 @@ def rebase_design(path, folder):
     lineage = design.get("lineage")
     if lineage and lineage.get("documents"):
         lineage["documents"] = moved(lineage["documents"])
-    path.write_text(json.dumps(design, indent=2) + "\n")
+    target.write_text(json.dumps(design, indent=2) + "\n")
 
 
-def write(patch, out):
-    if out.is_absolute():
-        raise Fault("the copy's folder must be relative to the project's root")
-    if not (Path("design.json").is_file() and patch.is_file()):
-        raise Fault("run from the project's root, with the patch in place")
+def write(patches, out, design_out):
+    if out.is_absolute() or (design_out and design_out.is_absolute()):
+        raise Fault("the copy's folder and design description must be relative to the project's root")
+    if not Path("design.json").is_file():
+        raise Fault("run from the project's root")
+    for patch in patches:
+        if not patch.is_file():
+            raise Fault(f"{patch} is missing")
     staging = out.with_name(out.name + ".new")
     shutil.rmtree(staging, ignore_errors=True)
     files = project_files()
     copy_files(files, staging)
-    apply_patch(patch, staging)
+    for patch in patches:
+        apply_patch(patch, staging)
     write_cases(staging)
-    rebase_design(staging / "design.json", out.as_posix())
+    if design_out:
+        design_out.parent.mkdir(parents=True, exist_ok=True)
+        rebase_design(staging / "design.json", out.as_posix(), design_out)
+    else:
+        rebase_design(staging / "design.json", out.as_posix(), staging / "design.json")
     shutil.rmtree(out, ignore_errors=True)
     staging.rename(out)
-    print(f"eco_tree: {len(files)} files with {patch} in {out}")
+    print(f"eco_tree: {len(files)} files with {' and '.join(map(str, patches))} in {out}")
 
 
 def main():
@@ -105,15 +114,18 @@ def main():
     steps = parser.add_subparsers(dest="step", required=True)
     steps.add_parser("files", help="list the project's files that the copy takes")
     step = steps.add_parser("write", help="write the patched copy")
-    step.add_argument("--patch", type=Path, required=True, help="patch -p1 against the project's root")
+    step.add_argument("--patch", type=Path, action="append", required=True,
+                      help="patch -p1 against the project's root, applied in the order given")
     step.add_argument("--out", type=Path, required=True, help="folder of the copy, relative to the project's root")
+    step.add_argument("--design-out", type=Path,
+                      help="write the rebased design description here and keep the copy's own as it is")
     args = parser.parse_args()
 
     try:
         if args.step == "files":
             print("\n".join(project_files()))
         else:
-            write(args.patch, args.out)
+            write(args.patch, args.out, args.design_out)
     except (Fault, OSError, KeyError, ValueError) as fault:
         sys.exit(f"eco_tree: {fault}")
 
