@@ -4,10 +4,12 @@ Attock-PIC design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the
 plan. They worked concrete cases through it and reported the faults they could show, each with
-its failing case. A second review of the plan added DR-13 to DR-16, and the review of the
+its failing case. A second review of the plan added DR-13 to DR-16, the review of the
 release 1.1 change plan (clearing writes, delivered as an ECO on the routed release 1.0
-database) added DR-17 to DR-20. Every fix below is part of the specification and the interface
-document, or of the ECO's flow and sign-off configuration. Bench runs are named by their ``test=`` argument
+database) added DR-17 to DR-20, and the review of the release 2.0 speed-grade plan (137.63 MHz,
+built from a copy of its own) added DR-21 to DR-25. Every fix below is part of the
+specification and the interface document, of the ECO's flow and sign-off configuration, or of
+release 2.0's copy of the sources and its flow. Bench runs are named by their ``test=`` argument
 (case files in ``tests/cases``), and model tests by their file in ``model/tests``.
 
 .. list-table::
@@ -204,6 +206,70 @@ document, or of the ECO's flow and sign-off configuration. Bench runs are named 
        are regenerated from the ECO netlist, and the specification's scan paragraph is amended.
      - The ECO adds no flop, so the frozen clock tree is unchanged and no exception is listed.
        The scan-shift check runs through every chain of the ECO netlist (runs 11 and 12)
+
+   * - DR-21
+     - high
+     - The estimator's state update is release 1.1's worst path (``symbol_path[3]`` to
+       ``state_q[4][20]``, +0.661 ns at 8.477 ns, about 7.19 ns to D), so about -0.55 ns at
+       7.266 ns, and the speed-grade plan did not list it. It is a loop. With k = 1 and two
+       words x = 100 for path 4 on back-to-back cycles the model gives S = 6,400 then 9,600
+       (e = 4). A two-stage update without forwarding reads S = 0 twice and ends at 6,400
+       (e = 3). Forwarding alone moves a word accepted in the cycle before ``win_start`` past
+       take_window, out of the window it must count in.
+     - The update is listed in the stage budget and retimed so that every word still updates
+       its state on the edge after it is accepted (the state select a cycle ahead with a
+       same-path bypass, or an update unit for each path), and its cells are counted.
+     - estimator unit bench (``tb/unit/channel_estimator_tb.sv``: back-to-back words of one
+       path at every k, words on the edges around take_window and around a clearing edge), the
+       locked top-level testbench at 7.266 ns (all 12 runs of release 1.1), and the update's
+       slack at first placement in the stage-budget report (runs 15 and later)
+   * - DR-22
+     - high
+     - The macro read budget took 0.25 ns of register setup. The flow's scan flops need 0.32 to
+       0.34 ns at the slow corner (0.318 to 0.352 ns at the library's sharpest slews), so a
+       read needs 6.61 x 1.05 + 0.32 + 0.25 = 7.51 ns from the macro's clock. At the planned
+       lead of 0.30 ns, the 5% derate on the clock branches that a macro and its registers do
+       not share (about 0.07 ns) leaves no slack before any wire.
+     - Every macro clock leads its read-data registers by 0.40 to 0.45 ns at the slow corner,
+       measured with propagated clocks, OCV and CRPR, and the rest of the tree stays within
+       0.15 to 0.20 ns of the read-data registers, so that skew over every compute sink stays
+       within 0.6 ns.
+     - the clock-tree stage's lead and read-slack lines for the six macros, and the flow's own
+       check of skew and insertion over every compute sink (runs of release 2.0's first full
+       pass)
+   * - DR-23
+     - medium
+     - A seek at two exponent bits a cycle, planned at 43 cycles, has seven steps and never
+       applies k[0]. For the regeneration example of the specification (q = 88) the lane loads
+       W(44), and sample 0 uses chips 55 to 44 instead of 99 to 88, so every window fails. The
+       eight steps that a 15-bit index needs take 48 cycles, which with the extra lane stage
+       spend 16 of the 20 cycles left.
+     - The three-bit step is split into two registered halves with two lanes interleaved, which
+       is preferred. A two-bit seek takes eight steps and 48 cycles.
+     - ``pn_seek`` unit bench against the model's jump-ahead for odd k and for the inserted
+       chip, and the workload run's window cycles (at most 2,070 a pass)
+   * - DR-24
+     - medium
+     - Release 1.0's outline holds 441,131 um² of cells at 54.0%. The added flops (about
+       27,000 um²) and the clearing logic (about 10,000 um²) bring it to about 55.7% at RTL
+       freeze, which breaks the specification's utilization and the floorplan check.
+     - Release 2.0 derives its outline from its own synthesized area at 54%, 2:1, with the pins
+       on the same edges in the same order and each east pin at its west partner's offset
+       (about 2,160 x 1,080 um). The die-area goal joins the limits at release 2.0's RTL
+       freeze.
+     - floorplan check and abstract check on release 2.0's layout (pin edges, order and
+       east-west offsets), and the outline lines of the floorplan log (first in run 15)
+   * - DR-25
+     - medium
+     - Releases 1.0 and 1.1 build from ``rtl/``, ``constraints/`` and ``flow/`` in place and
+       from a patched copy. Putting the clearing write and the new pipeline into those sources
+       makes the locked ECO patch fail to apply in CI, and release 1.0 would resynthesize at
+       7.266 ns with ``LANE_DEPTH`` = 4 and lose its layout sums.
+     - Release 2.0 builds from a copy of its own (release 1.1's patched sources with the speed
+       grade's changes on top), with its own period, constraints and flow settings.
+     - ``make r2-tree`` (the copy), ``make check-r2-bench`` (release 2.0's top-level bench
+       files and cases equal release 1.1's, and it fails on a changed file), and the committed
+       views and layout sums of releases 1.0 and 1.1, unchanged
 
 Two further cases were raised and need no change. With the full 2.7 ns of insertion charged to
 the launch clock an output port keeps only about 2 ns. Port budgets count from the mean clock

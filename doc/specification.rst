@@ -694,3 +694,149 @@ and compares every output beat and every forwarded ring frame.
 The sizes, margins and budgets of the floorplan, the power grid and the timing sections are
 planning estimates from the macro and cell data at the slow corner. The figures measured on
 the layout are recorded with the runs.
+
+137.63 MHz speed grade (release 2.0)
+====================================
+
+The next baseband chip clocks its searcher side at 112 times the chip rate of 1.2288 Mcps,
+137.6256 MHz, so release 2.0 closes ``clk`` at a 7.266 ns period. Everything else stays as in
+release 1.1: the function with its clearing writes, the ports, the register map, the ring, the
+six macros and the five lanes. Release 2.0 is judged by release 1.1's top-level testbench and
+cases, unchanged and run at 7.266 ns, bit-exact against the same model. Its sign-off
+configuration is ``attock_pic_137m``, and it builds from its own copy of release 1.1's sources
+(``make r2-tree``), so releases 1.0 and 1.1 keep building as they were handed off.
+
+Macro read budget
+-----------------
+
+A macro read has no logic that the RTL could take out, so it sets the clock tree's shape. The
+library gives, at the slow corner (1.08 V, 125 C):
+
+========================================  =====================================  ================
+figure                                    table point                            value
+========================================  =====================================  ================
+two-port A_DOUT after A_CLK, rise / fall  clock slew 0.1072 ns, load 5.1 fF      6.606 / 6.493 ns
+two-port A_DOUT after A_CLK, rise / fall  clock slew 0.1072 ns, load 10 fF       6.620 / 6.505 ns
+single-port A_DOUT, rise / fall           clock slew 0.1072 ns, load 5.1 fF      6.433 / 6.319 ns
+single-port A_DOUT, rise / fall           clock slew 0.1072 ns, load 10 fF       6.447 / 6.331 ns
+sg13g2_sdfrbpq_1 D setup, rise / fall     D and CLK slew 0.0186 ns               0.318 / 0.342 ns
+sg13g2_sdfrbp_1 D setup, rise / fall      D and CLK slew 0.0186 ns               0.320 / 0.352 ns
+========================================  =====================================  ================
+
+The read-data registers are scan flops, and with the macro's output slew of about 0.08 ns and
+a clock slew near 0.1 ns their setup interpolates to 0.32 to 0.34 ns (run 15's placement
+timed the sum-buffer reads with 0.33 ns). A rising two-port read into a register at the pins
+therefore needs
+
+    6.61 x 1.05 + 0.32 + 0.25 = 7.51 ns
+
+from the macro's clock edge, with the 5% derate and 0.25 ns of setup uncertainty, which is
+about 0.25 ns more than the period before any wire. We close it with a designed offset of the
+tree. Every macro clock runs 0.40 to 0.45 ns ahead of its read-data registers at the slow corner,
+measured with propagated clocks, OCV and common-path pessimism removal. The 5% derate on the
+branches that a macro and its registers do not share costs about 0.07 ns of that lead, and the
+rest is left for the wire from the pins. The clock slew at the macro clock pins must be at most
+0.12 ns, because the access time grows with the clock slew (6.635 ns at 0.192 ns and 10 fF).
+
+The 0.6 ns skew target counts every compute sink, macros included. With the macros 0.40 to
+0.45 ns early, the rest of the tree must stay within 0.15 to 0.20 ns of the read-data registers.
+
+The macro inputs can afford the early clock. The enables need at most 0.62 ns of setup
+(A_MEN falling, at 0.008 ns of clock slew and 0.192 ns of data slew), and the address, data and
+mask pins have negative setup. A register that launches a macro input is clocked at most
+0.6 ns after the macro, so its path has the period less that offset, the setup, the uncertainty
+and the derate, which leaves about 5 ns for the wire and the hold delay cell after the
+register's clock-to-output. Hold gains what setup gives up. The address and data pins need up
+to 1.02 ns of hold (two-port A_DIN at 0.107 ns of clock slew and 0.062 ns of data slew), and the
+macro clock runs at least 0.2 ns ahead of any launching register, so one delay cell on each
+driven input (see Hold budget) still covers it.
+
+Stage budget at 7.266 ns
+------------------------
+
+=============================================  ===========
+item                                           ns
+=============================================  ===========
+period                                         7.266
+setup uncertainty                              -0.25
+clock-to-output and setup                      about -0.45
+skew between gated branches                    up to -0.3
+left for logic and wire, with the 5% derate    about 5.9
+planned logic a stage at the slow corner       at most 5.0
+=============================================  ===========
+
+The flow's stage-budget report measures every register-to-register stage at placement, from
+the launching pin to the endpoint, and lists a stage as over budget above 5.25 ns, since the
+timer's delays carry the derate. The estimator's state update is a loop, so it cannot just be
+cut into stages. However it is retimed, a finger word must still update its path's state on the
+edge after it is accepted, so that a word accepted in the cycle before the accepted ``win_start`` counts in that window.
+
+Cycle budgets
+-------------
+
+===========================  ======================================  ======================================
+budget                       release 1.x                             release 2.0
+===========================  ======================================  ======================================
+window overhead, 3 passes    46 cycles (6,190 for 12 paths, also     at most 66 cycles, so 6,210 for 12
+                             with release 1.1's RTL at 7.266 ns)     paths (2,070 a pass)
+added pipeline stage         none                                    one cycle of fill a window for each
+                                                                     lane, lane-sum or output stage
+first seek                   33 cycles                               a slower seek adds its extra cycles
+                                                                     to the first load
+final-pass latency           4 edges                                 at most 5, so at most one stage
+                                                                     between the macro reads and the
+                                                                     output register
+mailbox answer               8 x 8.477 + 2.7 = 70.5 ns               8 x 7.266 + 2.7 = 60.8 ns
+root gate wake               within 3 cycles                         within 3 cycles
+===========================  ======================================  ======================================
+
+The ring still allows 120 ns for the answer (see Ring delay and mailbox margin), so
+``RING_DELAY`` stays 8. A 12-path window of 6,210 cycles takes 45.1 us at 7.266 ns.
+
+Outline of release 2.0
+----------------------
+
+Release 2.0 sizes its outline by release 1.0's rule from its own synthesized area: cells and
+macros fill 54% of the core at release 2.0's RTL freeze, in a 2:1 rectangle, with the pins on
+release 1.0's edges, layers and order and each east pin at its west partner's offset. The
+floorplan starts from
+
+    core needed = (cell area + macro area) / 0.54,   H = sqrt(core needed / 2)
+
+rounded to the 5 nm grid, for a die of 2H x H. The core is placed on whole rows (3.78 um) and sites
+(0.48 um) inside margins of at least 5 um, the bottom and left ones rounded up to 7.56 and
+5.28 um, and H grows in 5 nm steps until the core holds the area needed. Release 1.1's sources
+synthesized at 7.266 ns (run 15) give an example:
+
+    (447,935 + 762,040) / 0.54 = 2,240,696 um²
+
+which makes a die of 2,135.24 x 1,067.62 um and a core of 2,124.96 x 1,054.62 um (279 rows of
+4,427 sites), 54.0% filled, against release 1.0's die of 2,129.48 x 1,064.74 um. The pipeline
+stages that release 2.0 adds bring it to about 2,160 x 1,080 um. The synthesized area, the
+outline and the die-area goal of release 2.0 are given in the run record that declares its RTL
+freeze, and the goal joins the speed grade's limits in the same change.
+
+Chip integration
+----------------
+
+=======================  =================================  ============================================
+item                     release 1.1                        release 2.0
+=======================  =================================  ============================================
+``clk``                  117.96 MHz                         137.63 MHz
+outline                  2,129.48 x 1,064.74 um             slightly larger, with the same pin order and
+                                                            east-west partner offsets
+port delays              3.8 ns in on samples, 3.4 ns out,  the same, which leaves about 3.2, 3.6 and
+                         4.2 ns on the finger link          2.8 ns inside before the derate
+ring, scan shift         25 MHz                             25 MHz
+cell power, full load    21.10 mW (typical corner)          about 24.6 mW planned
+idle over full load      4.2%                               near 4% planned
+static IR drop           0.10% on ``VDD`` (run 08)          about 0.12% planned, against 2.5%
+=======================  =================================  ============================================
+
+Four instances still abut in a row, because the pins keep their order and every east pin its
+west partner's offset. Full-load and idle power both scale with the clock, since the always-on
+group and the top of the tree run on ``clk`` while the block is idle, and the static IR drop
+rises in the same proportion. The port delays stay in nanoseconds rather than follow the
+period, because the neighbours' wires and clock-to-output times do not shrink with our clock.
+Scan keeps its eight chains at 25 MHz, and the shift views of release 1.1.1 remain the model
+for it. New timing views of release 2.0's layout come with its hand-off.
