@@ -306,6 +306,19 @@ r2-ci: check-r2-bench
 	signoff run $(R2_SIGNOFF) --only $(QUICK_CHECKS) --out build/signoff/r2-quick
 	signoff run $(R2_SIGNOFF) --early build/r2/flow/place.def --out build/signoff/r2.early
 
+# Release 2.0's layout, its whole sign-off and the own checks of the targets that sign-off does
+# not measure. Every part runs, and the target fails if any of them does.
+R2_OWN_CHECKS := "checks scan-shift check-floorplan SCAN_NETLIST=build/flow/final.v" \
+    "gated-flops GATED_NETLIST=build/flow/final.v" "xcheck-netlist XCHECK_NETLIST=build/flow/final.v" \
+    "idle-power POWER_STAGE=final"
+
+.PHONY: r2-signoff
+r2-signoff: r2-tree
+	$(R2) gds
+	status=0; signoff run $(R2_SIGNOFF) --out build/signoff/r2 $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(R2_OWN_CHECKS); do $(R2) $$check || status=1; done; \
+	exit $$status
+
 # Any other target of release 2.0 (r2-synth, r2-place, r2-gds, r2-checks), made in the copy.
 r2-%: r2-tree
 	$(R2) $*
