@@ -771,6 +771,31 @@ timer's delays carry the derate. The estimator's state update is a loop, so it c
 cut into stages. However it is retimed, a finger word must still update its path's state on the
 edge after it is accepted, so that a word accepted in the cycle before the accepted ``win_start`` counts in that window.
 
+Pipeline of release 2.0
+-----------------------
+
+Release 2.0 keeps every port and register cycle of release 1.1. Only internal stages change:
+
+* The estimator selects the arriving word's state on the edge that accepts the word, from the
+  path field of ``fl_data``. When the word before it belongs to the same path, the update written
+  on that edge is taken instead, and a clear of that path on that edge gives zero. The update is
+  then one subtract, shift and add, and every word still updates its state on the edge after it
+  is accepted, so a word accepted in the cycle before ``win_start`` counts in that window.
+* The register file compares a ``PATHn`` write with the addressed shadow entry on the start
+  edge, from the ring side's held address and data, and registers the result. The clear stays
+  on the edge that writes the shadow entry.
+* ``u_seek`` starts each lane at x^(q[14:12]) and takes four steps of three bits, each in two
+  registered halves (raise to the eighth power, then multiply by x^b), with two lanes in the
+  halves at once. For q past the inserted chip it applies the residue of q to base windows one
+  chip earlier, in place of the decrement of k above. Lanes load from 12 to 32 cycles after the
+  start, and ``done`` still comes 33 cycles after it.
+* ``LANE_DEPTH`` is 4. The four real products of the shaped chip and the estimate are registered
+  ahead of the complex sum, and the path parameters move with the data as before. The request
+  lag follows, so the final pass keeps its four cycles.
+* The root clock gate takes each unit's busy flag through a register of its own, so the wire
+  from the unit has a cycle to itself. The wake terms are held one cycle longer to match, and
+  the gate closes on the same edge as in release 1.1.
+
 Cycle budgets
 -------------
 
