@@ -17,11 +17,12 @@ POWER_PIN_SHARE := 95
 
 # The window module is a second top beside the bench, because the bench writes no files. Cell and
 # memory models are those of checks.mk, and the memories' specify blocks stay out as in its netlist runs.
-# The bench reads the case files of its own sources.
+# The bench reads the case files of its own sources, and its clock runs at the design's period, which
+# a speed grade sets apart from the bench's own default.
 POWER_SIM = poppy sim -nospecify --top attock_tb --top power_window --seed 1 --threads 1 --build-threads 2 -I $(BENCH) \
     $(POWER_RUN)/netlist.v $(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v $(SRAM_MODELS) \
     $(filter %/attock_pkg.sv,$(RTL)) $(BENCH)/attock_tb.sv $(POWER_RUN)/power_window.sv +test=workload \
-    +cases=$(TESTS)/cases
+    +period_ns=$(POWER_PERIOD) +cases=$(TESTS)/cases
 
 POWER_ANALYSIS = POWER_DEF=$(POWER_RUN)/design.def POWER_SCOPE=$(POWER_SCOPE) \
     openroad -no_splash -threads 2 -exit flow/power_analysis.tcl
