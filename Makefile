@@ -308,9 +308,11 @@ r2-ci: check-r2-bench
 
 # Release 2.0's layout, its whole sign-off and the own checks of the targets that sign-off does
 # not measure. Every part runs, and the target fails if any of them does.
+# The four-state check of the stitched netlist is a listed miss: its scan outputs carry chain-end
+# flops that have no reset (runs/16-speed-grade-first-pass.rst).
 R2_OWN_CHECKS := "checks scan-shift check-floorplan SCAN_NETLIST=build/flow/final.v" \
-    "gated-flops GATED_NETLIST=build/flow/final.v" "xcheck-netlist XCHECK_NETLIST=build/flow/final.v" \
-    "idle-power POWER_STAGE=final"
+    "gated-flops GATED_NETLIST=build/flow/final.v" xcheck-netlist \
+    "xcheck-netlist XCHECK_NETLIST=build/flow/final.v" "idle-power POWER_STAGE=final"
 
 .PHONY: r2-signoff
 r2-signoff: r2-tree

@@ -2,6 +2,23 @@
 Attock-PIC release notes
 ========================
 
+Release 2.0, RTL freeze (not released)
+======================================
+
+Release 2.0 is the 137.63 MHz speed grade, with release 1.1's function, ports, register map and
+ring. It builds from its own copy of release 1.1's sources with ``release2/speed-grade.patch``
+(``make r2-tree``). The RTL froze at commit 0c412f3 after the first full pass, run 16: the
+estimator's update is retimed, the clearing write's compare is registered a cycle ahead, the
+seek takes its exponent step in two registered halves, ``LANE_DEPTH`` is 4 and the root gate's
+busy flags are registered beside it. The clock tree clocks each macro 0.40 to 0.45 ns ahead of
+its read registers.
+
+The outline that 54% of the synthesized area gives is 2,173.16 x 1,086.58 um (2,361,312 um2),
+against release 1.0's 2,129.48 x 1,064.74 um. Pins keep release 1.0's edges, layers and order,
+with each east pin at its west partner's offset. Run 16's sign-off failed only its run-record
+check, because no run of this configuration is recorded yet. Closure, the hand-off views and
+the release follow.
+
 Release 1.1.1
 =============
 

@@ -836,10 +836,24 @@ synthesized at 7.266 ns (run 15) give an example:
     (447,935 + 762,040) / 0.54 = 2,240,696 um²
 
 which makes a die of 2,135.24 x 1,067.62 um and a core of 2,124.96 x 1,054.62 um (279 rows of
-4,427 sites), 54.0% filled, against release 1.0's die of 2,129.48 x 1,064.74 um. The pipeline
-stages that release 2.0 adds bring it to about 2,160 x 1,080 um. The synthesized area, the
-outline and the die-area goal of release 2.0 are given in the run record that declares its RTL
-freeze, and the goal joins the speed grade's limits in the same change.
+4,427 sites), 54.0% filled, against release 1.0's die of 2,129.48 x 1,064.74 um.
+
+Release 2.0's RTL is frozen at commit 0c412f3 (``release2/speed-grade.patch`` on release 1.1's
+sources), after its first full pass and sign-off (run 16). Its synthesis at 7.266 ns gives the
+outline:
+
+=====================================  ==========================================
+figure                                 at the RTL freeze
+=====================================  ==========================================
+synthesized cells                      30,358 (4,622 registers), 491,519 um2
+macros                                 762,040 um2
+core needed at 54%                     2,321,406 um2
+core                                   2,162.88 x 1,073.52 um (284 rows of 4,506 sites)
+die                                    2,173.16 x 1,086.58 um, 2,361,312 um2
+=====================================  ==========================================
+
+The die-area goal of the speed grade's limits is to be set from this outline. The limits as
+locked for release 2.0 do not yet carry it.
 
 Chip integration
 ----------------
@@ -853,8 +867,8 @@ outline                  2,129.48 x 1,064.74 um             slightly larger, wit
 port delays              3.8 ns in on samples, 3.4 ns out,  the same, which leaves about 3.2, 3.6 and
                          4.2 ns on the finger link          2.8 ns inside before the derate
 ring, scan shift         25 MHz                             25 MHz
-cell power, full load    21.10 mW (typical corner)          about 24.6 mW planned
-idle over full load      4.2%                               near 4% planned
+cell power, full load    21.10 mW (typical corner)          30.56 mW (run 16, against 24.6 planned)
+idle over full load      4.2%                               3.8% (run 16)
 static IR drop           0.10% on ``VDD`` (run 08)          about 0.12% planned, against 2.5%
 =======================  =================================  ============================================
 
