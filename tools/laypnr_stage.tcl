@@ -24,6 +24,7 @@ proc stage_done {summary} {
         eco1 {placement routed route_violations antennas}
         final {placement clocked routed route_violations antennas}
         stage_budget {}
+        macro_leads {}
     } $::env(STAGE)]
     check_run -note [list $::env(STAGE) pass $summary] $checks
 }
