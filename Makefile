@@ -191,6 +191,14 @@ stage-budget: $(FLOW)/place.odb flow/stage_budget.tcl
 	$(call LAYOUT,stage_budget)
 	grep '^stage_budget:' $(FLOW)/logs/stage_budget.log
 
+# Macro clock leads on sign-off's slow-corner parasitics (SLOW_SPEF), where the flow holds the
+# script (release 2.0's does)
+.PHONY: macro-leads
+macro-leads: $(FLOW)/final.odb flow/macro_leads.tcl
+	test -f "$(SLOW_SPEF)" || { echo "SLOW_SPEF names no file: '$(SLOW_SPEF)'"; exit 1; }
+	$(call LAYOUT,macro_leads,SLOW_SPEF=$(SLOW_SPEF))
+	grep '^macro_leads:' $(FLOW)/logs/macro_leads.log
+
 # landing checks
 QUICK_CHECKS := lock,design,bench,coverage,mutants
 
@@ -200,8 +208,12 @@ model-tests:
 signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) --only $(QUICK_CHECKS) --out $(SIGNOFF_QUICK_OUT)
 
+# The parts of the three releases run side by side, and each keeps its output together.
 ifeq ($(ECO),)
-ci: model-tests unit-benches signoff-quick place equivalence early check-floorplan eco1-ci r2-ci
+CI_PARTS := model-tests unit-benches signoff-quick place equivalence early check-floorplan eco1-ci r2-ci
+
+ci:
+	$(MAKE) --no-print-directory -j3 -Orecurse $(CI_PARTS)
 else
 ci: model-tests unit-benches signoff-quick
 endif
@@ -310,9 +322,11 @@ r2-ci: check-r2-bench
 # not measure. Every part runs, and the target fails if any of them does.
 # The four-state check of the stitched netlist is a listed miss: its scan outputs carry chain-end
 # flops that have no reset (runs/16-speed-grade-first-pass.rst).
+R2_SLOW_SPEF := $(CURDIR)/build/signoff/r2/parasitics/slow_1p08V_125C.spef
 R2_OWN_CHECKS := "checks scan-shift check-floorplan SCAN_NETLIST=build/flow/final.v" \
     "gated-flops GATED_NETLIST=build/flow/final.v" xcheck-netlist \
-    "xcheck-netlist XCHECK_NETLIST=build/flow/final.v" "idle-power POWER_STAGE=final"
+    "xcheck-netlist XCHECK_NETLIST=build/flow/final.v" "idle-power POWER_STAGE=final" \
+    "macro-leads SLOW_SPEF=$(R2_SLOW_SPEF)"
 
 .PHONY: r2-signoff
 r2-signoff: r2-tree
@@ -320,6 +334,11 @@ r2-signoff: r2-tree
 	status=0; signoff run $(R2_SIGNOFF) --out build/signoff/r2 $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(R2_OWN_CHECKS); do $(R2) $$check || status=1; done; \
 	exit $$status
+
+# the macros' leads on the parasitics of release 2.0's last sign-off
+.PHONY: r2-macro-leads
+r2-macro-leads: r2-tree
+	$(R2) macro-leads SLOW_SPEF=$(R2_SLOW_SPEF)
 
 # Any other target of release 2.0 (r2-synth, r2-place, r2-gds, r2-checks), made in the copy.
 r2-%: r2-tree

@@ -222,7 +222,7 @@ release 2.0's copy of the sources and its flow. Bench runs are named by their ``
      - estimator unit bench (``tb/unit/channel_estimator_tb.sv``: back-to-back words of one
        path at every k, words on the edges around take_window and around a clearing edge), the
        locked top-level testbench at 7.266 ns (all 12 runs of release 1.1), and the update's
-       slack at first placement in the stage-budget report (runs 15 and later)
+       slack at first placement in the stage-budget report (runs 15 and 16)
    * - DR-22
      - high
      - The macro read budget took 0.25 ns of register setup. The flow's scan flops need 0.32 to
@@ -234,9 +234,9 @@ release 2.0's copy of the sources and its flow. Bench runs are named by their ``
        measured with propagated clocks, OCV and CRPR, and the rest of the tree stays within
        0.15 to 0.20 ns of the read-data registers, so that skew over every compute sink stays
        within 0.6 ns.
-     - the clock-tree stage's lead and read-slack lines for the six macros, and the flow's own
-       check of skew and insertion over every compute sink (runs of release 2.0's first full
-       pass)
+     - the clock-tree stage's lead and read-slack lines for the six macros, the macro-lead check
+       on sign-off's slow-corner parasitics (``make r2-macro-leads``), and the flow's own check of
+       skew and insertion over every compute sink (run 16)
    * - DR-23
      - medium
      - A seek at two exponent bits a cycle, planned at 43 cycles, has seven steps and never
@@ -247,7 +247,7 @@ release 2.0's copy of the sources and its flow. Bench runs are named by their ``
      - The three-bit step is split into two registered halves with two lanes interleaved, which
        is preferred. A two-bit seek takes eight steps and 48 cycles.
      - ``pn_seek`` unit bench against the model's jump-ahead for odd k and for the inserted
-       chip, and the workload run's window cycles (at most 2,070 a pass)
+       chip, and the workload run's window cycles (at most 2,070 a pass; 2,063.7 in run 16)
    * - DR-24
      - medium
      - Release 1.0's outline holds 441,131 um² of cells at 54.0%. The added flops (about
@@ -258,7 +258,7 @@ release 2.0's copy of the sources and its flow. Bench runs are named by their ``
        (about 2,160 x 1,080 um). The die-area goal joins the limits at release 2.0's RTL
        freeze.
      - floorplan check and abstract check on release 2.0's layout (pin edges, order and
-       east-west offsets), and the outline lines of the floorplan log (first in run 15)
+       east-west offsets), and the outline lines of the floorplan log (runs 15 and 16)
    * - DR-25
      - medium
      - Releases 1.0 and 1.1 build from ``rtl/``, ``constraints/`` and ``flow/`` in place and

@@ -862,8 +862,9 @@ Chip integration
 item                     release 1.1                        release 2.0
 =======================  =================================  ============================================
 ``clk``                  117.96 MHz                         137.63 MHz
-outline                  2,129.48 x 1,064.74 um             slightly larger, with the same pin order and
-                                                            east-west partner offsets
+outline                  2,129.48 x 1,064.74 um             2,173.16 x 1,086.58 um at the RTL freeze, with
+                                                            the same pin order and east-west partner
+                                                            offsets
 port delays              3.8 ns in on samples, 3.4 ns out,  the same, which leaves about 3.2, 3.6 and
                          4.2 ns on the finger link          2.8 ns inside before the derate
 ring, scan shift         25 MHz                             25 MHz

@@ -16,8 +16,8 @@ chosen trial, and run 11's are those of the ECO configuration's sign-off (``ECO1
 ECO keeps release 1.0's global routes, so it has no overflow figure. Runs 12, 13 and 14 built
 both layouts, and their rows give release 1.1's figures (release 1.0's equal run 08's). Run 14
 is the release run of release 1.1.1, which keeps release 1.1's layout. Runs 15 and 16 are release
-2.0's, at 7.266 ns: run 15 placed release 1.1's sources, and run 16 took the pipelined RTL through
-the whole flow and sign-off.
+2.0's, at 7.266 ns: run 15 placed release 1.1's sources, run 16 took the pipelined RTL through
+the whole flow and sign-off, and run 17 recorded that sign-off on the same layout.
 
 ===  =======  =======  =========  ========  ========  =========  ========  ===  ===============  =====  ================================
 run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  cell area (um2)  util.  record
@@ -38,6 +38,7 @@ run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  
 14   a7e881f  5        release    +0.661    0         +0.055     --        0    564,008          59.5%  `14-release-1.1.1.rst`_
 15   abfc5be  5        placement  -0.215    -29.716   --         --        --   531,834          57.7%  `15-speed-grade-trial.rst`_
 16   0654a95  5        sign-off   +0.071    0         +0.086     0 edges   0    614,499          59.3%  `16-speed-grade-first-pass.rst`_
+17   48a0444  5        sign-off   +0.071    0         +0.086     0 edges   0    614,499          59.3%  `17-speed-grade-record.rst`_
 ===  =======  =======  =========  ========  ========  =========  ========  ===  ===============  =====  ================================
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
@@ -56,3 +57,4 @@ run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  
 .. _14-release-1.1.1.rst: 14-release-1.1.1.rst
 .. _15-speed-grade-trial.rst: 15-speed-grade-trial.rst
 .. _16-speed-grade-first-pass.rst: 16-speed-grade-first-pass.rst
+.. _17-speed-grade-record.rst: 17-speed-grade-record.rst

@@ -23,6 +23,30 @@ attock_pic,synth_cells,27879
 attock_pic,timed_endpoints,20101
 attock_pic,window_cycles_per_pass,2063.33
 attock_pic,wire_length_um,1.62874e+06
+attock_pic_137m,bench_beats_compared,6144
+attock_pic_137m,bench_frames_checked,33
+attock_pic_137m,bench_idle_end_ns,220044
+attock_pic_137m,bench_idle_start_ns,202605
+attock_pic_137m,bench_lanes,5
+attock_pic_137m,bench_load_end_ns,199056
+attock_pic_137m,bench_load_start_ns,154072
+attock_pic_137m,bench_window_cycles,6191
+attock_pic_137m,bench_window_passes,3
+attock_pic_137m,bench_windows_checked,3
+attock_pic_137m,cell_area_um2,614499
+attock_pic_137m,core_area_um2,2.32189e+06
+attock_pic_137m,die_area_um2,2.36131e+06
+attock_pic_137m,excepted_endpoints,421
+attock_pic_137m,exceptions,15
+attock_pic_137m,hold_slack_ns,0.086331
+attock_pic_137m,max_delays_ns,30.532
+attock_pic_137m,period_ns,7.266
+attock_pic_137m,power_mw,28.9464
+attock_pic_137m,setup_slack_ns,0.07149
+attock_pic_137m,synth_cells,30352
+attock_pic_137m,timed_endpoints,22947
+attock_pic_137m,window_cycles_per_pass,2063.67
+attock_pic_137m,wire_length_um,1.78734e+06
 attock_pic_eco1,bench_beats_compared,6144
 attock_pic_eco1,bench_frames_checked,33
 attock_pic_eco1,bench_idle_end_ns,253238
