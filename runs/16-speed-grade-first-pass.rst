@@ -170,7 +170,7 @@ Not checked
 
 No timing models, parasitics or four-instance row were made at 7.266 ns, and the abstract was
 written only for its check. The stage-budget figures come from placement estimates. The own
-four-state and latency benches clocked the RTL at 8.477 ns in this run. Since commit 5c0ffee
+four-state and latency benches clocked the RTL at 8.477 ns in this run. Since commit 63554d2
 they clock at 7.266 ns, and on the same RTL and netlists they gave the same verdicts: no unknown
 value on the RTL or the synthesized netlist (12,193 clock samples), ``scan_out`` unknown on the
 stitched netlist, and 4 cycles of final-pass latency.
