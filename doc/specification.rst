@@ -816,7 +816,10 @@ root gate wake               within 3 cycles                         within 3 cy
 ===========================  ======================================  ======================================
 
 The ring still allows 120 ns for the answer (see Ring delay and mailbox margin), so
-``RING_DELAY`` stays 8. A 12-path window of 6,210 cycles takes 45.1 us at 7.266 ns.
+``RING_DELAY`` stays 8. A 12-path window of 6,210 cycles takes 45.1 us at 7.266 ns. The frozen
+RTL takes 6,191 cycles for the workload's three passes (2,063.7 a pass, 47 cycles of overhead):
+``LANE_DEPTH`` 4 adds one cycle of fill, and the split seek still loads its last lane 32 cycles
+after its start. The final pass takes 4 cycles (run 16).
 
 Outline of release 2.0
 ----------------------
