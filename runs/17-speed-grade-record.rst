@@ -41,3 +41,12 @@ The final stage's own figures of 0.382 and 0.394 ns for the chip-buffer macros c
 nominal extraction. Sign-off times the slow corner on its own extraction with the largest RC,
 and the check now reads that file and stops on a lead outside 0.40 to 0.45 ns. It was seen to stop
 with the window narrowed to 0.43 to 0.45 ns, naming both chip-buffer macros.
+
+Releases 1.0 and 1.1
+--------------------
+
+The layout tool's stage entry changed twice for release 2.0 (two report sessions), and every
+layout stage's stamp takes it in. After the second change ``make eco1-final`` rebuilt release
+1.0 from its floorplan to its final stage and release 1.1's ECO and final stages. Both final
+DEFs, dates aside, and both final netlists equal those of run 14 byte for byte. The GDS, the
+hand-off views and the layout-sums check were not run again.
