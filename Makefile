@@ -313,10 +313,8 @@ r2-quick: r2-tree
 check-r2-bench: r2-tree eco1-tree
 	python3 scripts/same_bench.py --reference $(ECO1_TREE) --copy $(R2_TREE)
 
-r2-ci: check-r2-bench
-	$(R2) model-tests unit-benches place stage-budget equivalence check-floorplan
-	signoff run $(R2_SIGNOFF) --only $(QUICK_CHECKS) --out build/signoff/r2-quick
-	signoff run $(R2_SIGNOFF) --early build/r2/flow/place.def --out build/signoff/r2.early
+r2-ci: check-r2-bench r2-quick r2-early
+	$(R2) model-tests unit-benches stage-budget equivalence check-floorplan
 
 # Release 2.0's layout, its whole sign-off and the own checks of the targets that sign-off does
 # not measure. Every part runs, and the target fails if any of them does.

@@ -99,11 +99,9 @@ def write(patches, out, design_out):
     for patch in patches:
         apply_patch(patch, staging)
     write_cases(staging)
-    if design_out:
-        design_out.parent.mkdir(parents=True, exist_ok=True)
-        rebase_design(staging / "design.json", out.as_posix(), design_out)
-    else:
-        rebase_design(staging / "design.json", out.as_posix(), staging / "design.json")
+    target = design_out or staging / "design.json"
+    target.parent.mkdir(parents=True, exist_ok=True)
+    rebase_design(staging / "design.json", out.as_posix(), target)
     shutil.rmtree(out, ignore_errors=True)
     staging.rename(out)
     print(f"eco_tree: {len(files)} files with {' and '.join(map(str, patches))} in {out}")
