@@ -109,6 +109,7 @@ include tools/checks.mk
 include tools/power.mk
 include tools/handoff.mk
 include tools/model_power.mk
+include tools/reports.mk
 
 # stages
 synth: $(SYNTH_NETLIST) cells
@@ -337,6 +338,18 @@ r2-signoff: r2-tree
 .PHONY: r2-macro-leads
 r2-macro-leads: r2-tree
 	$(R2) macro-leads SLOW_SPEF=$(R2_SLOW_SPEF)
+
+# the ten worst setup paths on the same parasitics
+.PHONY: r2-worst-paths
+r2-worst-paths: r2-tree
+	$(R2) worst-paths SLOW_SPEF=$(R2_SLOW_SPEF)
+
+# Full-load power by group of releases 1.1 and 2.0, from the idle-power runs on their final layouts
+ECO1_POWER := build/eco1/power/final
+.PHONY: r2-power-groups
+r2-power-groups:
+	python3 scripts/power_groups.py --release 1.1 $(ECO1_POWER) $(ECO1_TREE)/design.json \
+	    --release 2.0 build/r2/power/final build/r2/design.json
 
 # Any other target of release 2.0 (r2-synth, r2-place, r2-gds, r2-checks), made in the copy.
 r2-%: r2-tree
