@@ -33,8 +33,13 @@ HANDOFF_VIEWS := $(HANDOFF)/attock_pic.gds $(HANDOFF)/attock_pic.lef $(HANDOFF)/
     $(HANDOFF)/attock_row.v
 
 # Release 1.1.1 adds, on release 1.1's layout, the shift views and the functional models with
-# power, whose make rules follow below and in model_power.mk.
+# power, whose make rules follow below and in model_power.mk. Release 2.0 delivers the same set,
+# and its copy of the sources turns it on with FULL_VIEW_SET in the copy's release.mk.
 ifneq ($(ECO),)
+FULL_VIEW_SET := 1
+endif
+
+ifneq ($(FULL_VIEW_SET),)
 HANDOFF_MODES += shift_views
 HANDOFF_VIEWS += $(HANDOFF)/attock_pic_shift_views.sdc \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/attock_pic_shift_$(corner).lib) \
@@ -46,8 +51,12 @@ endif
 handoff: $(HANDOFF)/manifest.json check-lef
 	@ls -l $(HANDOFF_VIEWS) $<
 
+# A release built in a copy of the sources (release 2.0's) is no git work tree of its own, so its
+# manifest takes the commit of the project that wrote the copy, given in PROJECT_ROOT.
+manifest_git = $(if $(PROJECT_ROOT),GIT_DIR=$(PROJECT_ROOT)/.git GIT_WORK_TREE=$(PROJECT_ROOT) )
+
 $(HANDOFF)/manifest.json: $(HANDOFF_VIEWS) handoff/manifest.py
-	python3 handoff/manifest.py --run '$(RUN)' --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
+	$(manifest_git)python3 handoff/manifest.py --run '$(RUN)' --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
 	    --output $@ $(HANDOFF_VIEWS)
 
 # Every view is taken from one copy of the routed database, so that a layout run that ends in
@@ -132,8 +141,8 @@ views: check-lef check-models $(if $(ECO),check-lef-unchanged)
 	    $(RELEASE_VIEWS)/
 
 # Release 1.1.1's models on release 1.1's layout, committed in views/1.1.1: the functional ones
-# with the block's power, and the shift ones.
-ifneq ($(ECO),)
+# with the block's power, and the shift ones. Release 2.0 gives its own folder in MODEL_VIEWS.
+ifneq ($(FULL_VIEW_SET),)
 .PHONY: model-views
 MODEL_VIEWS ?= views/1.1.1
 
@@ -185,7 +194,7 @@ check-models: $(foreach corner,$(HANDOFF_CORNERS),$(MODEL_CHECKS)/$(corner).pass
 # Shift views of release 1.1: a Liberty model for each corner, written like the functional ones
 # from the test-mode views constraints, in which scan_en and test_mode are timed inputs. Each is
 # compared with the routed netlist by check-models, and the row is timed in shift with them.
-ifneq ($(ECO),)
+ifneq ($(FULL_VIEW_SET),)
 .PHONY: row-timing-shift
 
 SHIFT_VIEWS_SDC := $(HANDOFF)/attock_pic_shift_views.sdc

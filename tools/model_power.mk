@@ -3,6 +3,9 @@
 MODEL_POWER ?= $(HANDOFF)/power
 MODEL_POWER_ANALYSIS ?= $(MODEL_POWER)/analysis
 MODEL_POWER_NOTES ?= doc/integration.rst
+# The tables stand in the notes' Power section, unless a release names a section of its own.
+MODEL_POWER_NOTES_SECTION ?=
+model_power_notes = --notes $(MODEL_POWER_NOTES)$(if $(MODEL_POWER_NOTES_SECTION), --notes-section '$(MODEL_POWER_NOTES_SECTION)')
 
 # the idle-power check's run on the final netlist, whose full-load window gives the activity
 MODEL_POWER_RUN := $(BUILD)/power/final
@@ -51,7 +54,7 @@ $(MODEL_POWER)/readback/%.txt: $(MODEL_POWER)/attock_pic_%.lib handoff/power_rea
 	grep '^readback:' $(@D)/$*.log
 
 check-model-power: $(foreach corner,$(HANDOFF_CORNERS),$(MODEL_POWER)/attock_pic_$(corner).lib $(MODEL_POWER)/readback/$(corner).txt)
-	python3 handoff/model_power.py check --design $(DESIGN) --notes $(MODEL_POWER_NOTES) \
+	python3 handoff/model_power.py check --design $(DESIGN) $(model_power_notes) \
 	    $(if $(filter typ_1p20V_25C,$(HANDOFF_CORNERS)),--rerun $(MODEL_POWER_ANALYSIS)/typ_1p20V_25C --rerun-corner typ_1p20V_25C) \
 	    $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) --model $(MODEL_POWER)/attock_pic_$(corner).lib \
 	        --source $(HANDOFF)/attock_pic_$(corner).lib --reports $(call model_power_reports,$(corner)) \
