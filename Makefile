@@ -17,6 +17,10 @@ RELEASE_FLOW := build/flow
 eco1_release := 1.1
 eco1_patch := eco/eco1-estimate-clear.patch
 
+# A release that its own make builds in a patched copy (release 2.0) takes its settings from the
+# copy's release.mk, which scripts/eco_tree.py writes.
+-include release.mk
+
 ifeq ($(ECO),)
 BUILD := build
 DESIGN := design.json
@@ -244,6 +248,7 @@ signoff: gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(if $(ECO),,$(MAKE) --no-print-directory eco1-signoff || status=1;) \
+	$(if $(ECO),,$(MAKE) --no-print-directory r2-signoff || status=1;) \
 	exit $$status
 
 # Release 1.1.1 keeps release 1.1's layout, so the layout views of the hand-off (GDS, abstract,
@@ -291,7 +296,7 @@ endif
 ifeq ($(ECO),)
 R2_TREE := build/r2/tree
 r2_patch := release2/speed-grade.patch
-R2 := $(MAKE) --no-print-directory -C $(R2_TREE)
+R2 := $(MAKE) --no-print-directory -C $(R2_TREE) PROJECT_ROOT=$(CURDIR)
 R2_SIGNOFF := signoff/$(TOP)_137m.toml
 
 .PHONY: r2-tree r2-early r2-quick r2-ci check-r2-bench
@@ -300,7 +305,8 @@ $(R2_TREE).hash: FORCE
 	$(call stamp,$(PROJECT_FILES))
 $(R2_TREE)/design.json: $(R2_TREE).hash
 	python3 scripts/eco_tree.py write --patch $(eco1_patch) --patch $(r2_patch) --out $(R2_TREE) \
-	    --design-out build/r2/design.json
+	    --design-out build/r2/design.json --setting FULL_VIEW_SET=1 \
+	    --setting 'MODEL_POWER_NOTES_SECTION=Power at 137.63 MHz'
 	ln -sfn .. $(R2_TREE)/build
 
 r2-early: r2-tree
@@ -317,32 +323,57 @@ check-r2-bench: r2-tree eco1-tree
 r2-ci: check-r2-bench r2-quick r2-early
 	$(R2) model-tests unit-benches stage-budget equivalence check-floorplan
 
-# Release 2.0's layout, its whole sign-off and the own checks of the targets that sign-off does
-# not measure. Every part runs, and the target fails if any of them does.
-# The four-state check of the stitched netlist is a listed miss: its scan outputs carry chain-end
-# flops that have no reset (runs/16-speed-grade-first-pass.rst).
-R2_SLOW_SPEF := $(CURDIR)/build/signoff/r2/parasitics/slow_1p08V_125C.spef
+# Sign-off's slow-corner parasitics of the routed layout, which the macro-lead check and the worst
+# paths read, come from a parasitics-only run made before the whole sign-off. The whole run empties
+# its output folder first, and the macro-lead fault runs in a copy of the build that holds no
+# sign-off output folder, so the file is copied out of the run's folder.
+R2_EXTRACTION := build/r2/parasitics/signoff
+R2_SLOW_SPEF := build/r2/parasitics/slow_1p08V_125C.spef
+R2_TREE_SLOW_SPEF := $(patsubst build/r2/%,build/%,$(R2_SLOW_SPEF))
+
+$(R2_SLOW_SPEF): build/r2/flow/final.def
+	signoff run $(R2_SIGNOFF) --only parasitics --out $(R2_EXTRACTION)
+	cp $(R2_EXTRACTION)/parasitics/$(@F) $@
+
+# Release 2.0's layout, its hand-off, the parasitics above, its whole sign-off and the own checks
+# of the targets that sign-off does not measure. Every part runs, and the target fails if any of
+# them does. The hand-off comes ahead of the sign-off, which holds views/2.0 to it, and its models
+# take their power from the idle-power check. The faults run make inside the copy, which the
+# project's make cannot be asked for, so their inputs are only required to exist.
 R2_OWN_CHECKS := "checks scan-shift check-floorplan SCAN_NETLIST=build/flow/final.v" \
     "gated-flops GATED_NETLIST=build/flow/final.v" xcheck-netlist \
-    "xcheck-netlist XCHECK_NETLIST=build/flow/final.v" "idle-power POWER_STAGE=final" \
-    "macro-leads SLOW_SPEF=$(R2_SLOW_SPEF)"
+    "xcheck-netlist XCHECK_NETLIST=build/flow/final.v" "macro-leads SLOW_SPEF=$(R2_TREE_SLOW_SPEF)" \
+    "worst-paths SLOW_SPEF=$(R2_TREE_SLOW_SPEF)" "row-timing check-models" row-timing-shift check-model-power
 
 .PHONY: r2-signoff
 r2-signoff: r2-tree
 	$(R2) gds
-	status=0; signoff run $(R2_SIGNOFF) --out build/signoff/r2 $(SIGNOFF_FLAGS) || status=1; \
+	status=0; $(R2) idle-power POWER_STAGE=final || status=1; \
+	$(R2) handoff || status=1; \
+	$(MAKE) --no-print-directory $(R2_SLOW_SPEF) || status=1; \
+	python3 scripts/fault_inputs.py --present $(R2_SIGNOFF) > /dev/null || status=1; \
+	signoff run $(R2_SIGNOFF) --out build/signoff/r2 $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(R2_OWN_CHECKS); do $(R2) $$check || status=1; done; \
 	exit $$status
 
-# the macros' leads on the parasitics of release 2.0's last sign-off
+# the macros' leads on sign-off's parasitics of the routed layout
 .PHONY: r2-macro-leads
-r2-macro-leads: r2-tree
-	$(R2) macro-leads SLOW_SPEF=$(R2_SLOW_SPEF)
+r2-macro-leads: r2-tree $(R2_SLOW_SPEF)
+	$(R2) macro-leads SLOW_SPEF=$(R2_TREE_SLOW_SPEF)
+
+# Release 2.0's views in views/2.0, copied once their own checks pass: the abstract, the
+# functional models with power and the shift models.
+R2_VIEWS := views/2.0
+
+.PHONY: r2-views
+r2-views: r2-tree
+	$(R2) check-lef model-views MODEL_VIEWS=$(CURDIR)/$(R2_VIEWS)
+	cp build/r2/handoff/attock_pic.lef $(R2_VIEWS)/
 
 # the ten worst setup paths on the same parasitics
 .PHONY: r2-worst-paths
-r2-worst-paths: r2-tree
-	$(R2) worst-paths SLOW_SPEF=$(R2_SLOW_SPEF)
+r2-worst-paths: r2-tree $(R2_SLOW_SPEF)
+	$(R2) worst-paths SLOW_SPEF=$(R2_TREE_SLOW_SPEF)
 
 # Full-load power by group of releases 1.1 and 2.0, from the idle-power runs on their final layouts
 ECO1_POWER := build/eco1/power/final

@@ -1,5 +1,5 @@
 # Release 2.0: the 137.63 MHz speed grade, built from its own copy of release 1.1's sources
-include = ["signoff/attock_pic_137m.limits.toml"]
+include = ["signoff/attock_pic_137m.limits.toml", "signoff/r2_faults.toml", "signoff/r2_handoff.toml"]
 design = "build/r2/design.json"
 patience = 3
 
