@@ -375,6 +375,14 @@ r2-views: r2-tree
 r2-worst-paths: r2-tree $(R2_SLOW_SPEF)
 	$(R2) worst-paths SLOW_SPEF=$(R2_TREE_SLOW_SPEF)
 
+# The README's picture of release 2.0's routed block, cut to 64 colours so that it stays small
+R2_PICTURE := doc/images/attock_pic_137m_routed.png
+
+.PHONY: r2-picture
+r2-picture: r2-tree
+	$(R2) build/flow/final.png
+	convert build/r2/flow/final.png -background white -alpha remove -strip -colors 64 PNG8:$(R2_PICTURE)
+
 # Full-load power by group of releases 1.1 and 2.0, from the idle-power runs on their final layouts
 ECO1_POWER := build/eco1/power/final
 .PHONY: r2-power-groups

@@ -31,6 +31,10 @@ models of the test mode. Use them in place of ``views/1.1/`` (see Power in the m
 timing). Their figures come from the hand-off build of commit af62cf4, and the release run of
 release 1.1.1 (run 14, commit a7e881f) repeated them and held the committed models to its own.
 
+Release 2.0 is the 137.63 MHz grade of the same block, with its views in ``views/2.0/``. Its
+outline, pins, clocks, timing, row and power differ in figures only, and the last two sections
+(Release 2.0, the 137.63 MHz grade, and Power at 137.63 MHz) give them.
+
 Outline and placement
 =====================
 
@@ -279,6 +283,14 @@ chain    clock              flops
 7        ``ring_in_clk``    298
 all                         3,983
 =======  =================  ======
+
+In releases 1.0 and 1.1, chains 0 and 2 to 6 end on registers without a reset. Their
+``scan_out`` pins are therefore unknown after reset in ``func`` until the chains are loaded or
+the function writes those registers, and the chip must not compare them or let them reach a
+decision before then. ``scan_out[1]`` and ``scan_out[7]`` end on reset registers and are known
+from reset on. The four-state check ran on these releases only before scan, on the RTL and the
+synthesized netlist, so it does not cover the stitched chains. Release 2.0 ends every chain on a
+register with a reset (see Release 2.0, the 137.63 MHz grade).
 
 In the row every instance keeps its own eight chains on its own scan ports, and the chip joins
 or selects them. Chain 7 of instance k is clocked by the ring clock that instances 0 to k-1
@@ -778,3 +790,183 @@ What the views do not cover
   included.
 * The abstract check. ``make check-lef`` does not judge the TopMetal1 obstruction between the
   straps or the antenna data of the pins.
+
+Release 2.0, the 137.63 MHz grade
+=================================
+
+Release 2.0 is the same block closed at 137.63 MHz (``clk`` at 7.266 ns), with release 1.1's
+function, ports, register map and ring. What the sections above say holds for it, but for the
+figures below and its power (see Power at 137.63 MHz). Its views are in ``views/2.0/``: the
+abstract, the functional models with power and the shift models. ``make r2-handoff`` writes the
+rest of the hand-off into ``build/r2/handoff`` (GDS, routed netlist, SPEF of each corner, SDC
+of each mode). The figures come from run 19, the whole sign-off of release 2.0's layout, and
+from the hand-off build of the same layout, unless they name another run.
+
+Outline, pins and supply
+------------------------
+
+The outline is 2,173.16 x 1,086.58 um, so instance k of the row sits at x0 + 2,173.16 k and the
+row takes 8,692.64 x 1,086.58 um. Every pin keeps its edge, layer, width and order, and only the
+centres move with the larger outline:
+
+=====  ====================================================  ======  ==========================
+edge   pins, in order                                        layer   centres, um
+=====  ====================================================  ======  ==========================
+north  ``s_axis_tdata[0]`` to ``[15]``, ``s_axis_tvalid``,   Metal2  x = 741.60 to 828.00
+       ``s_axis_tlast``, ``s_axis_tready``
+north  ``m_axis_tdata[0]`` to ``[15]``, ``m_axis_tvalid``,   Metal2  x = 1,340.64 to 1,436.64
+       ``m_axis_tlast``, ``m_axis_tready``, ``win_start``,
+       ``win_done``
+south  ``scan_in[0]`` to ``[7]``                             Metal2  x = 880.32 to 913.92
+south  ``fl_data[0]`` to ``[31]``, ``fl_valid``,             Metal2  x = 918.72 to 1,077.12
+       ``fl_ready``
+south  ``clk``                                               Metal2  x = 1,086.72
+south  ``rst_n``, ``ring_rst_n``, ``test_mode``,             Metal2  x = 1,096.32 to 1,110.72
+       ``scan_en``
+south  ``scan_out[0]`` to ``[7]``                            Metal2  x = 1,115.52 to 1,149.12
+west   ``ring_in_data[0]`` to ``[7]``, ``ring_in_frame``,    Metal3  y = 525.42 to 563.22
+       ``ring_in_clk``
+east   ``ring_out_data[0]`` to ``[7]``, ``ring_out_frame``,  Metal3  y = 525.42 to 563.22
+       ``ring_out_clk``
+=====  ====================================================  ======  ==========================
+
+Each east ring pin sits at its west partner's offset, ``ring_in_data[k]`` and
+``ring_out_data[k]`` at y = 525.42 + 4.2 k um, the frame pins at 559.02 um and the clock pins at
+563.22 um, and the abstract check passed its 254 items with the ten pairs. The supply straps keep
+their width, pitch and order. ``VSS`` has 29 straps at 22.03 + 75 n um up to 2,122.03 um, and
+``VDD`` now has 29 as well, at 59.53 + 75 n um up to 2,159.53 um. They run from y = 7.34 um to
+y = 1,081.30 um.
+
+Clocks and the macro lead
+-------------------------
+
+The chip brings ``clk`` to the four pins with equal arrival, as for release 1.1, and nothing
+else. Inside the block the tree clocks each SRAM 0.40 to 0.45 ns ahead of its 32 read registers,
+because a read takes about 7.5 ns from the macro's clock edge at the slow corner, more than the
+period. That lead is built into the block's own tree between its ``clk`` pin and the macros, so
+it is part of every arc of the views and asks nothing of the chip's tree. On sign-off's
+slow-corner parasitics the six leads read 0.409 to 0.428 ns.
+
+=================  =========  =========  =========  ===============
+corner             ``clk``    layout's   layout's   ``ring_in_clk``
+                   mean       insertion  spread     mean
+=================  =========  =========  =========  ===============
+slow_1p08V_125C    1.48 ns    1.605 ns   0.492 ns   0.74 ns
+typ_1p20V_25C      0.95 ns    --         --         0.48 ns
+fast_1p32V_m40C    0.65 ns    0.687 ns   0.217 ns   0.33 ns
+=================  =========  =========  =========  ===============
+
+The means are those that the models count from, and the layout's insertion and spread are the
+final stage's own measurement over every sink, macros included. The spread holds the macros'
+lead, and the 0.6 ns that the tree is built for counts them. The port registers are clocked within
+104 ps of the mean at the slow corner and 92 ps at the fast one.
+
+Ports and timing
+----------------
+
+The port budgets are release 1.1's in nanoseconds, but for the scan ports on ``clk``, which take
+40% of the period (2.91 ns), and the reset pins, which one compute period (7.266 ns) bounds.
+For example, the mean arrival is 1.48 ns after the edge at the pin at the slow corner, so an
+input that meets its 3.8 ns budget may arrive 5.28 ns after that edge, and an input with the 0 ns
+minimum must not change until 1.48 ns after it (0.65 ns at the fast corner).
+
+Sign-off of run 19 met setup and hold in both modes at every corner:
+
+=================  ================  ================
+mode and corner    setup             hold
+=================  ================  ================
+func, slow         +0.062 ns         +0.235 ns
+func, typical      +1.411 ns         +0.156 ns
+func, fast         +1.909 ns         +0.090 ns
+shift, slow        +0.899 ns         +0.316 ns
+shift, typical     +3.193 ns         +0.204 ns
+shift, fast        +3.379 ns         +0.123 ns
+=================  ================  ================
+
+The worst setup is a read of ``u_sum[2]``'s macro, and the worst hold the write data of the first
+chip-buffer macro at the fast corner. Every output meets its budget with at least +1.740 ns of
+setup and +0.176 ns of hold.
+
+The models agree with the routed netlist within 70, 44 and 26 ps at the slow, typical and fast
+corners, in ``func`` and in ``shift`` alike, the worst on ``ring_out_data[2]``. Static IR drop
+is 0.126% on ``VDD`` (1.51 mV) and 0.105% on ``VSS`` (1.26 mV).
+
+Test
+----
+
+The eight chains keep their ports. Chains 0 to 6 hold 617 or 618 flops each and chain 7 holds
+298, 4,622 in all. Every chain ends on a register with a reset, so every ``scan_out`` pin is
+known from reset on, and the four-state check of the routed netlist passes.
+
+The row at 137.63 MHz
+---------------------
+
+``make r2-row-timing`` times the four abutted instances at 7.266 ns, on the models and on the
+routed netlists. The ring meets setup and hold at every corner, and models and netlists agree
+within 94 ps, the largest difference being the west entry's hold at the slow corner. Hold from
+west to east, on the models and then on the netlists, in ns:
+
+=================  ===============  ===============  ===============  ===============  ===============
+corner             west entry       link 0 to 1      link 1 to 2      link 2 to 3      east exit
+=================  ===============  ===============  ===============  ===============  ===============
+slow_1p08V_125C    0.717 / 0.622    20.840 / 20.920  20.710 / 20.799  20.589 / 20.678  19.755 / 19.815
+typ_1p20V_25C      0.403 / 0.321    20.398 / 20.458  20.311 / 20.375  20.228 / 20.292  19.798 / 19.835
+fast_1p32V_m40C    0.216 / 0.170    20.192 / 20.239  20.152 / 20.202  20.114 / 20.164  19.897 / 19.923
+=================  ===============  ===============  ===============  ===============  ===============
+
+The ring's setup through the row is 3.264 / 3.499 / 3.561 ns on the models. In shift at 25 MHz,
+``make r2-row-timing-shift`` clocks chain 7 and the test controls of each instance from the ring
+clock at that instance's own pin, where its budgets count from. Release 1.1.1 timed them from the
+row's west pin and lost the path that the instances to the west share, about 0.14 ns an instance
+at the slow corner. The test controls' hold from ``u_pic0`` to ``u_pic3`` is then
+
+=================  ===============  ===============  ===============  ===============
+corner             ``u_pic0``       ``u_pic1``       ``u_pic2``       ``u_pic3``
+=================  ===============  ===============  ===============  ===============
+slow_1p08V_125C    0.471 / 0.465    0.415 / 0.435    0.415 / 0.435    0.415 / 0.435
+typ_1p20V_25C      0.275 / 0.270    0.275 / 0.270    0.275 / 0.270    0.275 / 0.270
+fast_1p32V_m40C    0.162 / 0.157    0.162 / 0.157    0.162 / 0.157    0.162 / 0.157
+=================  ===============  ===============  ===============  ===============
+
+with models and netlists within 31 ps. ``u_pic0`` differs from the rest because the row's own
+driver feeds its ring clock pin.
+
+Power at 137.63 MHz
+===================
+
+Release 2.0's functional models in ``views/2.0/`` carry power in the same three statements as
+release 1.1.1's (see Power in the models). ``make r2-model-power`` builds them from release 2.0's
+routed netlist with the same workload and ``clk`` at 7.266 ns. The typical figures come from
+release 2.0's idle-power check on the final netlist, and the slow and fast ones from the same
+analysis repeated with that corner's libraries. Full load at the typical corner is 40.04 mW, of
+which the standard cells draw 30.65 mW.
+
+=================  ==============  ========  ========
+corner             standard cells  SRAMs     total
+                   uW              uW        uW
+=================  ==============  ========  ========
+slow_1p08V_125C    34.36           10.24     44.59
+typ_1p20V_25C      7.77            1.67      9.44
+fast_1p32V_m40C    17.25           4.55      21.80
+=================  ==============  ========  ========
+
+The ring domain holds 1,490 cells, as in release 1.1.
+
+=================  =========  =========  =========  ==========  ===============  ===============
+corner             ``clk``    ``clk``    ``clk``    ``clk``     ``ring_in_clk``  ``ring_in_clk``
+                   cells, mW  SRAMs, mW  total, mW  pJ a cycle  mW               pJ a cycle
+=================  =========  =========  =========  ==========  ===============  ===============
+slow_1p08V_125C    24.48      7.80       32.28      234.6       0.348            13.92
+typ_1p20V_25C      30.21      9.38       39.59      287.7       0.433            17.34
+fast_1p32V_m40C    37.25      12.08      49.33      358.4       0.523            20.92
+=================  =========  =========  =========  ==========  ===============  ===============
+
+For example, 287.7 pJ on each rising edge of ``clk`` at 137.63 MHz is 39.59 mW at the typical
+corner, and with the ring's 0.433 mW and 9.44 uW of leakage that makes the 40.04 mW of full load.
+``make r2-check-model-power`` holds the models to these two tables and reads them back into the
+timer with one instance clocked at 7.266 ns and 40 ns, as for release 1.1.1.
+
+An idle instance, with its windows done and the root clock gate closed, draws 1.202 mW in its
+standard cells at the typical corner, 3.9% of their full load. As for release 1.1.1, the models'
+internal power stands for full load whenever the clocks run, so a chip-level analysis that clocks
+an idle instance reads the full-load figure.
