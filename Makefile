@@ -351,6 +351,7 @@ r2-signoff: r2-tree
 	status=0; $(R2) idle-power POWER_STAGE=final || status=1; \
 	$(R2) handoff || status=1; \
 	$(MAKE) --no-print-directory $(R2_SLOW_SPEF) || status=1; \
+	$(MAKE) --no-print-directory check-r2-bench || status=1; \
 	python3 scripts/fault_inputs.py --present $(R2_SIGNOFF) > /dev/null || status=1; \
 	signoff run $(R2_SIGNOFF) --out build/signoff/r2 $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(R2_OWN_CHECKS); do $(R2) $$check || status=1; done; \
