@@ -222,7 +222,9 @@ release 2.0's copy of the sources and its flow. Bench runs are named by their ``
      - estimator unit bench (``tb/unit/channel_estimator_tb.sv``: back-to-back words of one
        path at every k, words on the edges around take_window and around a clearing edge), the
        locked top-level testbench at 7.266 ns (all 12 runs of release 1.1), and the update's
-       slack at first placement in the stage-budget report (runs 15 and 16)
+       slack at first placement in the stage-budget report (runs 15 and 16), and the sign-off
+       bench and gate-level simulation at 7.266 ns in every sign-off of release 2.0 (runs 16 to
+       20)
    * - DR-22
      - high
      - The macro read budget took 0.25 ns of register setup. The flow's scan flops need 0.32 to
@@ -236,7 +238,9 @@ release 2.0's copy of the sources and its flow. Bench runs are named by their ``
        within 0.6 ns.
      - the clock-tree stage's lead and read-slack lines for the six macros, the macro-lead check
        on sign-off's slow-corner parasitics (``make r2-macro-leads``), and the flow's own check of
-       skew and insertion over every compute sink (run 16)
+       skew and insertion over every compute sink (run 16). The macro-lead check failed on
+       sign-off's parasitics in run 18 (0.451 ns), because the flow extracted without the
+       technology's via resistance, and passes since that fix (runs 19 and 20)
    * - DR-23
      - medium
      - A seek at two exponent bits a cycle, planned at 43 cycles, has seven steps and never
@@ -247,7 +251,8 @@ release 2.0's copy of the sources and its flow. Bench runs are named by their ``
      - The three-bit step is split into two registered halves with two lanes interleaved, which
        is preferred. A two-bit seek takes eight steps and 48 cycles.
      - ``pn_seek`` unit bench against the model's jump-ahead for odd k and for the inserted
-       chip, and the workload run's window cycles (at most 2,070 a pass; 2,063.7 in run 16)
+       chip, and the workload run's window cycles (at most 2,070 a pass; 2,063.7 in runs 16, 19
+       and 20)
    * - DR-24
      - medium
      - Release 1.0's outline holds 441,131 um² of cells at 54.0%. The added flops (about
@@ -258,7 +263,9 @@ release 2.0's copy of the sources and its flow. Bench runs are named by their ``
        (about 2,160 x 1,080 um). The die-area goal joins the limits at release 2.0's RTL
        freeze.
      - floorplan check and abstract check on release 2.0's layout (pin edges, order and
-       east-west offsets), and the outline lines of the floorplan log (runs 15 and 16)
+       east-west offsets), and the outline lines of the floorplan log (runs 15 and 16); the
+       die-area goal of the locked limits, at most 2,364,000 um², met with 2,361,312 um²
+       (runs 19 and 20)
    * - DR-25
      - medium
      - Releases 1.0 and 1.1 build from ``rtl/``, ``constraints/`` and ``flow/`` in place and
@@ -269,7 +276,8 @@ release 2.0's copy of the sources and its flow. Bench runs are named by their ``
        grade's changes on top), with its own period, constraints and flow settings.
      - ``make r2-tree`` (the copy), ``make check-r2-bench`` (release 2.0's top-level bench
        files and cases equal release 1.1's, and it fails on a changed file), and the committed
-       views and layout sums of releases 1.0 and 1.1, unchanged
+       views and layout sums of releases 1.0 and 1.1, unchanged; all three held in the release
+       run of release 2.0 (run 20)
 
 Two further cases were raised and need no change. With the full 2.7 ns of insertion charged to
 the launch clock an output port keeps only about 2 ns. Port budgets count from the mean clock

@@ -2,22 +2,131 @@
 Attock-PIC release notes
 ========================
 
-Release 2.0, RTL freeze (not released)
-======================================
+Release 2.0
+===========
 
-Release 2.0 is the 137.63 MHz speed grade, with release 1.1's function, ports, register map and
-ring. It builds from its own copy of release 1.1's sources with ``release2/speed-grade.patch``
-(``make r2-tree``). The RTL froze at commit 0c412f3 after the first full pass, run 16: the
-estimator's update is retimed, the clearing write's compare is registered a cycle ahead, the
-seek takes its exponent step in two registered halves, ``LANE_DEPTH`` is 4 and the root gate's
-busy flags are registered beside it. The clock tree clocks each macro 0.40 to 0.45 ns ahead of
-its read registers.
+Release 2.0 is the 137.63 MHz speed grade of ``attock_pic`` (``clk`` at 7.266 ns, 112 times the
+chip rate), with release 1.1's function, ports, register map and ring. It builds from its own
+copy of release 1.1's sources with ``release2/speed-grade.patch`` on top (``make r2-tree``), and
+releases 1.0, 1.1 and 1.1.1 keep their layouts and views byte for byte. The RTL froze at commit
+0c412f3 after the first full pass, run 16: the estimator's update is retimed, the clearing
+write's compare is registered a cycle ahead, the seek takes its exponent step in two registered
+halves, ``LANE_DEPTH`` is 4 and the root gate's busy flags are registered beside it. The clock
+tree clocks each macro 0.40 to 0.45 ns ahead of its read registers, inside the block.
 
 The outline that 54% of the synthesized area gives is 2,173.16 x 1,086.58 um (2,361,312 um2),
-against release 1.0's 2,129.48 x 1,064.74 um. Pins keep release 1.0's edges, layers and order,
-with each east pin at its west partner's offset. Run 16's sign-off failed only its run-record
-check, because no run of this configuration is recorded yet. Closure, the hand-off views and
-the release follow.
+and the locked limits hold it as a goal of at most 2,364,000 um2. Pins keep release 1.0's edges,
+layers and order, with each east pin at its west partner's offset, so four instances still
+abut in a row.
+
+The figures come from run 19, the whole sign-off of the layout that ``views/2.0`` was written
+from, and the release run, run 20, rebuilt that layout and its views from an empty build folder
+and signed all three configurations off with the release bars (``runs/20-release-2.0.rst``).
+
+Changes from release 1.1
+------------------------
+
+==================================  ===============================  ===============================
+item                                release 1.1                      release 2.0
+==================================  ===============================  ===============================
+``clk``                             117.96 MHz (8.477 ns)            137.63 MHz (7.266 ns)
+die                                 2,129.48 x 1,064.74 um           2,173.16 x 1,086.58 um
+registers                           3,983                            4,622
+clock gates and buffers (power      763 and 1,777                    896 and 2,212
+report's count)
+cells placed                        35,015                           36,960
+lane pipeline (``LANE_DEPTH``)      3                                4
+window cycles a pass (12 paths)     2,063                            2,063.7 (6,191 for 3 passes)
+macro clock lead                    0.32 to 0.40 ns, as built        0.40 to 0.45 ns, a target
+                                                                     of the tree
+scan chain ends                     where the placement order ends   on a register with a reset
+standard-cell power, full load      21.10 mW                         30.65 mW
+views                               ``views/1.1/`` and ``/1.1.1/``   ``views/2.0/``
+sign-off configuration              ``attock_pic_eco1``              ``attock_pic_137m``
+==================================  ===============================  ===============================
+
+Contents
+--------
+
+========================  ==========================================================================
+item                      where
+========================  ==========================================================================
+plan and reviews          the specification (137.63 MHz speed grade), the design review (DR-21 to
+                          DR-25)
+RTL, constraints, flow    ``release2/speed-grade.patch`` on release 1.1's patched sources, applied
+                          by ``make r2-tree`` to ``build/r2/tree``
+abstract (LEF)            ``views/2.0/attock_pic.lef``
+functional models         ``views/2.0/attock_pic_CORNER.lib``, with leakage and full-load power
+shift models              ``views/2.0/attock_pic_shift_CORNER.lib``, the test mode at 25 MHz
+hand-off folder           ``make r2-handoff``: GDS, routed netlist, SPEF of each corner, SDC of each
+                          mode, the views above and a manifest (kept out of the repository)
+four-instance row         ``make r2-row-timing`` at 7.266 ns and ``make r2-row-timing-shift``
+sign-off configuration    ``signoff/attock_pic_137m.toml`` with the locked limits, its hand-off
+                          configuration ``signoff/r2_handoff.toml`` and the faults of its own
+                          checks in ``signoff/r2_faults.toml``
+========================  ==========================================================================
+
+How to place, clock, time and power an instance of release 2.0 is in the integration notes
+(Release 2.0, the 137.63 MHz grade, and Power at 137.63 MHz).
+
+Figures
+-------
+
+====================================  ==========================================================
+figure                                run 19 (layout of ``views/2.0``)
+====================================  ==========================================================
+setup, func, slow / typ / fast        +0.062 / +1.411 / +1.909 ns (a read of ``u_sum[2]``)
+hold, func, slow / typ / fast         +0.235 / +0.156 / +0.090 ns
+setup, shift, slow / typ / fast       +0.899 / +3.193 / +3.379 ns
+hold, shift, slow / typ / fast        +0.316 / +0.204 / +0.123 ns
+clk insertion and spread, slow        1.605 ns and 0.492 ns over every compute sink, the macros
+                                      included (fast: 0.687 and 0.217 ns)
+macro clock leads, sign-off's slow    0.409 and 0.412 ns (capture macros), 0.427, 0.428, 0.418
+parasitics                            and 0.418 ns (``u_sum[0]`` to ``[3]``)
+port registers from the mean          104 ps (slow), 92 ps (fast)
+window cycles per pass                2,063.7 (limit 2,070)
+final-pass latency                    4 cycles (limit 5)
+die area                              2,361,312 um2 (goal at most 2,364,000)
+idle power                            3.9% of the standard cells' full load (1.202 of 30.65 mW)
+flops behind clock gates              93.1%
+workload power                        29.02 mW
+static IR drop                        0.126% on ``VDD`` (1.51 mV), 0.105% on ``VSS``
+models against the netlist            +70 / +44 / +26 ps (slow, typ, fast), ``func`` and ``shift``
+row at 7.266 ns                       models and netlists within 94 ps; west entry hold
+                                      +0.717 / +0.403 / +0.216 ns on the models
+row in shift at 25 MHz                within 31 ps; test controls' hold at least +0.415 /
+                                      +0.270 / +0.157 ns
+abstract                              254 of 254 items, ten ring pairs at equal offsets
+DRC, LVS                              0 markers, clean
+====================================  ==========================================================
+
+Known limitations
+-----------------
+
+* Thirteen register buses (257 endpoints) take more than the stage budget's 5.25 ns of logic at
+  placement, the worst 5.808 ns in ``u_lane[*].q_by_i``. Each meets the period, by at least
+  +0.396 ns after routing, and the row stays in ``tb/pending`` with its figures, since the issue
+  asked for no RTL change for it.
+* Setup at the slow corner is +0.062 ns, 9 ps under run 17's +0.071 ns. The worst ten paths are
+  all macro reads, limited by the spread of the read registers' clocks under one macro; useful
+  skew on those registers' leaf was not tried (``runs/19-speed-grade-signoff.rst``).
+* The final stage's own report of the macro leads reads the nominal extraction (0.389 to
+  0.418 ns) and not sign-off's slow-corner parasitics. ``make r2-macro-leads`` is the check
+  that counts, on sign-off's parasitics.
+* On the row the models' west entry hold differs from the netlists' by 94 ps at the slow corner,
+  within the 100 ps target but near it.
+* Full load is 40.04 mW at the typical corner, 30.65 mW of it in the standard cells, against
+  about 24.6 mW planned: the plan scaled release 1.1's power by the frequency alone, and the
+  added registers and clock tree take the rest (``runs/19-speed-grade-signoff.rst``, Power by
+  group). The models' internal power stands for full load whenever the clocks run.
+* Release 2.0's hand-off SPEF carries the technology's via resistances, which the flow of
+  releases 1.0 and 1.1 left at a tenth of their value, so the two releases' parasitics differ in
+  their resistances.
+* Metal fill and the density rules, the scan ATPG pattern set, an at-speed capture view and the
+  two mutants that only unit benches reach stay open as for release 1.1.1. The shift views are
+  made at 25 MHz.
+* The locked limits give a cell ceiling of 62,000, twice the specification's estimate. It does
+  not bind the design.
 
 Release 1.1.1
 =============

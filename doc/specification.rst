@@ -855,8 +855,9 @@ core                                   2,162.88 x 1,073.52 um (284 rows of 4,506
 die                                    2,173.16 x 1,086.58 um, 2,361,312 um2
 =====================================  ==========================================
 
-The die-area goal of the speed grade's limits is to be set from this outline. The limits as
-locked for release 2.0 do not yet carry it.
+The speed grade's limits carry this outline as the die-area goal, at most 2,364,000 um2, and
+release 2.0's layout keeps it: the routed die is 2,173.16 x 1,086.58 um (2,361,312 um2, runs 19
+and 20).
 
 Chip integration
 ----------------
@@ -865,15 +866,16 @@ Chip integration
 item                     release 1.1                        release 2.0
 =======================  =================================  ============================================
 ``clk``                  117.96 MHz                         137.63 MHz
-outline                  2,129.48 x 1,064.74 um             2,173.16 x 1,086.58 um at the RTL freeze, with
-                                                            the same pin order and east-west partner
-                                                            offsets
+outline                  2,129.48 x 1,064.74 um             2,173.16 x 1,086.58 um, with the same pin
+                                                            order and east-west partner offsets
 port delays              3.8 ns in on samples, 3.4 ns out,  the same, which leaves about 3.2, 3.6 and
                          4.2 ns on the finger link          2.8 ns inside before the derate
 ring, scan shift         25 MHz                             25 MHz
-cell power, full load    21.10 mW (typical corner)          30.56 mW (run 16, against 24.6 planned)
-idle over full load      4.2%                               3.8% (run 16)
-static IR drop           0.10% on ``VDD`` (run 08)          about 0.12% planned, against 2.5%
+cell power, full load    21.10 mW (typical corner)          30.65 mW (run 19's layout, against 24.6
+                                                            planned); 40.04 mW with the macros
+idle over full load      4.2%                               3.9% (1.202 mW, run 19's layout)
+static IR drop           0.10% on ``VDD`` (run 08)          0.126% on ``VDD`` (1.51 mV, run 19)
+scan chains              8, ends as placed                  8, each ending on a register with a reset
 =======================  =================================  ============================================
 
 Four instances still abut in a row, because the pins keep their order and every east pin its
@@ -881,5 +883,8 @@ west partner's offset. Full-load and idle power both scale with the clock, since
 group and the top of the tree run on ``clk`` while the block is idle, and the static IR drop
 rises in the same proportion. The port delays stay in nanoseconds rather than follow the
 period, because the neighbours' wires and clock-to-output times do not shrink with our clock.
-Scan keeps its eight chains at 25 MHz, and the shift views of release 1.1.1 remain the model
-for it. New timing views of release 2.0's layout come with its hand-off.
+Scan keeps its eight chains at 25 MHz. Release 2.0's scan stage ends every chain on a register
+with a reset, so that each ``scan_out`` is known from reset on (run 18). Release 2.0's own
+views, the abstract, the functional models with power and the shift models, are in
+``views/2.0/``, written from its routed layout (integration notes, Release 2.0, the 137.63 MHz
+grade).

@@ -17,7 +17,11 @@ ECO keeps release 1.0's global routes, so it has no overflow figure. Runs 12, 13
 both layouts, and their rows give release 1.1's figures (release 1.0's equal run 08's). Run 14
 is the release run of release 1.1.1, which keeps release 1.1's layout. Runs 15 and 16 are release
 2.0's, at 7.266 ns: run 15 placed release 1.1's sources, run 16 took the pipelined RTL through
-the whole flow and sign-off, and run 17 recorded that sign-off on the same layout.
+the whole flow and sign-off, and run 17 recorded that sign-off on the same layout. Run 18 ended
+every scan chain on a register with a reset and rebuilt the layout from the scan stage, run 19
+rebuilt it from the ECO stage with the technology's via resistances in the flow's extraction, and
+its sign-off and hand-off made ``views/2.0``. Run 20 is the release run of release 2.0, which
+rebuilt all three layouts from an empty build folder; its row gives release 2.0's figures.
 
 ===  =======  =======  =========  ========  ========  =========  ========  ===  ===============  =====  ================================
 run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  cell area (um2)  util.  record
@@ -39,6 +43,9 @@ run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  
 15   abfc5be  5        placement  -0.215    -29.716   --         --        --   531,834          57.7%  `15-speed-grade-trial.rst`_
 16   0654a95  5        sign-off   +0.071    0         +0.086     0 edges   0    614,499          59.3%  `16-speed-grade-first-pass.rst`_
 17   48a0444  5        sign-off   +0.071    0         +0.086     0 edges   0    614,499          59.3%  `17-speed-grade-record.rst`_
+18   9f1344c  5        sign-off   +0.064    0         +0.089     0 edges   0    not kept         --     `18-chain-ends-and-via-resistance.rst`_
+19   4136ece  5        sign-off   +0.062    0         +0.090     0 edges   0    615,363          59.3%  `19-speed-grade-signoff.rst`_
+20   a41bacd  5        release    +0.062    0         +0.090     0 edges   0    615,363          59.3%  `20-release-2.0.rst`_
 ===  =======  =======  =========  ========  ========  =========  ========  ===  ===============  =====  ================================
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
@@ -58,3 +65,6 @@ run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  
 .. _15-speed-grade-trial.rst: 15-speed-grade-trial.rst
 .. _16-speed-grade-first-pass.rst: 16-speed-grade-first-pass.rst
 .. _17-speed-grade-record.rst: 17-speed-grade-record.rst
+.. _18-chain-ends-and-via-resistance.rst: 18-chain-ends-and-via-resistance.rst
+.. _19-speed-grade-signoff.rst: 19-speed-grade-signoff.rst
+.. _20-release-2.0.rst: 20-release-2.0.rst
