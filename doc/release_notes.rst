@@ -19,9 +19,10 @@ and the locked limits hold it as a goal of at most 2,364,000 um2. Pins keep rele
 layers and order, with each east pin at its west partner's offset, so four instances still
 abut in a row.
 
-The figures come from run 19, the whole sign-off of the layout that ``views/2.0`` was written
-from, and the release run, run 20, rebuilt that layout and its views from an empty build folder
-and signed all three configurations off with the release bars (``runs/20-release-2.0.rst``).
+The figures come from the release run, run 20 (``runs/20-release-2.0.rst``), which rebuilt
+release 2.0's layout and views from an empty build folder on commit a41bacd and signed all three
+configurations off with the release bars. Its layout equals that of run 19, from which
+``views/2.0`` was written: the seven rebuilt views equal the committed ones.
 
 Changes from release 1.1
 ------------------------
@@ -73,7 +74,7 @@ Figures
 -------
 
 ====================================  ==========================================================
-figure                                run 19 (layout of ``views/2.0``)
+figure                                run 20
 ====================================  ==========================================================
 setup, func, slow / typ / fast        +0.062 / +1.411 / +1.909 ns (a read of ``u_sum[2]``)
 hold, func, slow / typ / fast         +0.235 / +0.156 / +0.090 ns
@@ -122,6 +123,10 @@ Known limitations
 * Release 2.0's hand-off SPEF carries the technology's via resistances, which the flow of
   releases 1.0 and 1.1 left at a tenth of their value, so the two releases' parasitics differ in
   their resistances.
+* Run 20's DRC left out the kit's extra rules for a block of over 10,000 cells and the density
+  rules, as sign-off's notes say. Its equivalence of the RTL with the routed netlist compared
+  only the functional mode, left the eight ``scan_out`` outputs out and rests 563 of 15,386
+  compare points on 20,000 random cycles rather than a proof.
 * Metal fill and the density rules, the scan ATPG pattern set, an at-speed capture view and the
   two mutants that only unit benches reach stay open as for release 1.1.1. The shift views are
   made at 25 MHz.
