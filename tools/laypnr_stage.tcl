@@ -21,7 +21,7 @@ check_run -allow DRT-9890
 # Ends the stage with its summary and with laypnr's own checks of what the stage has built.
 proc stage_done {summary} {
     set checks [dict get {
-        floorplan {} scan_swap {} power_grid {} place placement scan_stitch placement
+        floorplan {} scan_swap {} power_grid {} place placement scan_stitch placement spares placement
         clock_tree {placement clocked} global_route {placement clocked}
         route {placement routed route_violations antennas}
         recover {placement routed route_violations antennas}

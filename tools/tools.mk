@@ -44,7 +44,13 @@ $(FLOW)/scan_stitch.odb: $(FLOW)/scan_stitch.hash | $(FLOW)/place.odb
 	$(call LAYOUT,scan_stitch)
 	grep '^scan:' $(FLOW)/logs/scan_stitch.log
 
-$(FLOW)/clock_tree.odb: $(FLOW)/clock_tree.hash | $(FLOW)/scan_stitch.odb
+# Release 2.2 inserts its spare islands after stitching (SPARE_STAGE=1 in its release.mk), so that
+# neither the stitching nor the placed netlist of the equivalence check holds them.
+$(FLOW)/spares.odb: $(FLOW)/spares.hash | $(FLOW)/scan_stitch.odb
+	$(call LAYOUT,spares)
+	grep -E '^spares:' $(FLOW)/logs/spares.log
+
+$(FLOW)/clock_tree.odb: $(FLOW)/clock_tree.hash | $(FLOW)/$(TREE_START).odb
 	$(call LAYOUT,clock_tree)
 	grep -E '^clock_tree:' $(FLOW)/logs/clock_tree.log
 
