@@ -21,6 +21,7 @@ eco1_patch := eco/eco1-estimate-clear.patch
 # copy's release.mk, which scripts/eco_tree.py writes.
 -include release.mk
 ECO_START := $(if $(filter 1,$(RECOVER_STAGE)),recover,route)
+TREE_START := $(if $(filter 1,$(SPARE_STAGE)),spares,scan_stitch)
 
 ifeq ($(ECO),)
 BUILD := build
@@ -59,7 +60,7 @@ SYNTH_NETLIST := $(FLOW)/synth.v
 .DELETE_ON_ERROR:
 
 ifeq ($(ECO),)
-.PHONY: floorplan place scan clock-tree route recover picture early
+.PHONY: floorplan place scan spares clock-tree route recover picture early
 all: place
 else
 all: gds
@@ -90,7 +91,9 @@ $(FLOW)/place.hash: $(FLOW)/power_grid.hash FORCE
 	$(call stamp,$< flow/place.tcl $(LAYOUT_COMMON))
 $(FLOW)/scan_stitch.hash: $(FLOW)/place.hash FORCE
 	$(call stamp,$< flow/scan_stitch.tcl $(LAYOUT_COMMON))
-$(FLOW)/clock_tree.hash: $(FLOW)/scan_stitch.hash FORCE
+$(FLOW)/spares.hash: $(FLOW)/scan_stitch.hash FORCE
+	$(call stamp,$< flow/spares.tcl $(LAYOUT_COMMON))
+$(FLOW)/clock_tree.hash: $(FLOW)/$(TREE_START).hash FORCE
 	$(call stamp,$< flow/clock_tree.tcl flow/measure.tcl $(LAYOUT_COMMON))
 $(FLOW)/global_route.hash: $(FLOW)/clock_tree.hash FORCE
 	$(call stamp,$< flow/global_route.tcl flow/measure.tcl $(LAYOUT_COMMON))
@@ -127,6 +130,7 @@ ifeq ($(ECO),)
 floorplan: $(FLOW)/floorplan.odb
 place: $(FLOW)/place.odb picture
 scan: $(FLOW)/scan_stitch.odb
+spares: $(FLOW)/spares.odb
 clock-tree: $(FLOW)/clock_tree.odb
 route: $(FLOW)/route.odb
 recover: $(FLOW)/recover.odb
@@ -164,6 +168,7 @@ $(FLOW)/floorplan.def: $(FLOW)/floorplan.odb ;
 $(FLOW)/place.def $(FLOW)/place.v: $(FLOW)/place.odb ;
 $(FLOW)/scan_stitch.def $(FLOW)/scan_stitch.v: $(FLOW)/scan_stitch.odb ;
 $(FLOW)/scan_lengths.mem: $(FLOW)/scan_stitch.odb ;
+$(FLOW)/spares.def $(FLOW)/spares.v: $(FLOW)/spares.odb ;
 
 # constraints and placement against the limits, before routing
 early: $(FLOW)/place.odb
@@ -219,7 +224,8 @@ signoff-quick:
 
 # The parts of the three releases run side by side, and each keeps its output together.
 ifeq ($(ECO),)
-CI_PARTS := model-tests unit-benches signoff-quick place equivalence early check-floorplan eco1-ci r2-ci r21-ci
+CI_PARTS = model-tests unit-benches signoff-quick place equivalence early check-floorplan eco1-ci \
+    $(addsuffix -ci,$(COPY_RELEASES))
 
 ci:
 	$(MAKE) --no-print-directory -j3 -Orecurse $(CI_PARTS)
@@ -262,9 +268,9 @@ SIGNOFF_JOBS ?= 2
 # The patched copies are written first, so that no two parts write one at the same time.
 ifeq ($(ECO),)
 .PHONY: release-1.0-signoff
-signoff: gds eco1-tree r2-tree r21-tree
-	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) -Orecurse release-1.0-signoff eco1-signoff r2-signoff \
-	    r21-signoff
+signoff: gds eco1-tree $(addsuffix -tree,$(COPY_RELEASES))
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) -Orecurse release-1.0-signoff eco1-signoff \
+	    $(addsuffix -signoff,$(COPY_RELEASES))
 
 release-1.0-signoff: gds
 	$(release_signoff)
@@ -320,100 +326,151 @@ POWER_UNIT_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20
 POWER_UNITS = python3 scripts/power_units.py $(addprefix --liberty ,$(POWER_UNIT_LIBS))
 design_period = $(shell python3 -c "import json; print(json.load(open('$(1)'))['clocks'][0]['period_ns'])")
 
-# Release 2.0, the 137.63 MHz speed grade, builds from a copy of its own: release 1.1's patched
-# sources with the speed grade's change on top. The copy is a whole project that its own make builds
-# as release 1.0 is built, with its build folder linked to build/r2, and sign-off reads the copy's
-# design description rebased to the project's root from build/r2/design.json.
+# Releases 2.0 onwards build from copies of their own: the sources of the release before with the
+# release's change on top, in build/NAME/tree. Each copy is a whole project that its own make builds
+# as release 1.0 is built, with its build folder linked to build/NAME, and sign-off reads the copy's
+# design description rebased to the project's root from build/NAME/design.json. One recipe below
+# serves every such release, and the settings after it give each one's differences.
 ifeq ($(ECO),)
-R2_TREE := build/r2/tree
-r2_patch := release2/speed-grade.patch
-R2 := $(MAKE) --no-print-directory -C $(R2_TREE) PROJECT_ROOT=$(CURDIR)
-R2_SIGNOFF := signoff/$(TOP)_137m.toml
+TREE_SLOW_SPEF := build/parasitics/slow_1p08V_125C.spef
 
-.PHONY: r2-tree r2-early r2-quick r2-ci check-r2-bench
-r2-tree: $(R2_TREE)/design.json
-$(R2_TREE).hash: FORCE
-	$(call stamp,$(PROJECT_FILES))
-$(R2_TREE)/design.json: $(R2_TREE).hash
-	python3 scripts/eco_tree.py write --patch $(eco1_patch) --patch $(r2_patch) --out $(R2_TREE) \
-	    --design-out build/r2/design.json --setting FULL_VIEW_SET=1 \
-	    --setting 'MODEL_POWER_NOTES_SECTION=Power at 137.63 MHz'
-	ln -sfn .. $(R2_TREE)/build
+define release_copy
+.PHONY: $(1)-tree $(1)-early $(1)-quick $(1)-ci check-$(1)-bench $(1)-signoff $(1)-macro-leads \
+    $(1)-worst-paths $(1)-views $(1)-picture $(1)-power-units $(1)-layout-unchanged
+$(1)_MAKE = $$(MAKE) --no-print-directory -C build/$(1)/tree PROJECT_ROOT=$$(CURDIR)
 
-r2-early: r2-tree
-	$(R2) place
-	signoff run $(R2_SIGNOFF) --early build/r2/flow/place.def --out build/signoff/r2.early
+$(1)-tree: build/$(1)/tree/design.json
+build/$(1)/tree.hash: FORCE
+	$$(call stamp,$$(PROJECT_FILES))
+build/$(1)/tree/design.json: build/$(1)/tree.hash
+	python3 scripts/eco_tree.py write $$(addprefix --patch ,$$($(1)_patches)) --out build/$(1)/tree \
+	    --design-out build/$(1)/design.json $$($(1)_settings)
+	ln -sfn .. build/$(1)/tree/build
 
-r2-quick: r2-tree
-	signoff run $(R2_SIGNOFF) --only $(QUICK_CHECKS) --out build/signoff/r2-quick
+$(1)-early: $(1)-tree
+	$$($(1)_MAKE) place
+	signoff run $$($(1)_signoff) --early build/$(1)/flow/place.def --out build/signoff/$(1).early
 
-# Release 2.0 is judged by release 1.1's top-level testbench and cases, unchanged.
-check-r2-bench: r2-tree eco1-tree
-	python3 scripts/same_bench.py --reference $(ECO1_TREE) --copy $(R2_TREE)
+$(1)-quick: $(1)-tree
+	signoff run $$($(1)_signoff) --only $$(QUICK_CHECKS) --out build/signoff/$(1)-quick
 
-r2-ci: check-r2-bench r2-quick r2-early
-	$(R2) model-tests unit-benches stage-budget equivalence check-floorplan
+# judged by release 1.1's top-level testbench and cases, unchanged
+check-$(1)-bench: $(1)-tree eco1-tree
+	python3 scripts/same_bench.py --reference $$(ECO1_TREE) --copy build/$(1)/tree
+
+$(1)-ci: check-$(1)-bench $(1)-quick $(1)-early
+	$$($(1)_MAKE) model-tests unit-benches stage-budget equivalence check-floorplan
 
 # Sign-off's slow-corner parasitics of the routed layout, which the macro-lead check and the worst
 # paths read, come from a parasitics-only run made before the whole sign-off. The whole run empties
 # its output folder first, and the macro-lead fault runs in a copy of the build that holds no
 # sign-off output folder, so the file is copied out of the run's folder.
-R2_EXTRACTION := build/r2/parasitics/signoff
-R2_SLOW_SPEF := build/r2/parasitics/slow_1p08V_125C.spef
-R2_TREE_SLOW_SPEF := $(patsubst build/r2/%,build/%,$(R2_SLOW_SPEF))
+build/$(1)/parasitics/signoff.hash: FORCE
+	$$(call stamp,build/$(1)/flow/final.def $$($(1)_signoff))
+build/$(1)/parasitics/slow_1p08V_125C.spef: build/$(1)/parasitics/signoff.hash
+	signoff run $$($(1)_signoff) --only parasitics --out build/$(1)/parasitics/signoff
+	cp build/$(1)/parasitics/signoff/parasitics/$$(@F) $$@
 
-$(R2_SLOW_SPEF): build/r2/flow/final.def
-	signoff run $(R2_SIGNOFF) --only parasitics --out $(R2_EXTRACTION)
-	cp $(R2_EXTRACTION)/parasitics/$(@F) $@
+# The layout, its hand-off, the parasitics above, the whole sign-off and the own checks of the
+# targets that sign-off does not measure. Every part runs, and the target fails if any of them
+# does. The hand-off comes ahead of the sign-off, which holds the release's views to it, and its
+# models take their power from the idle-power check. The faults run make inside the copy, which
+# the project's make cannot be asked for, so their inputs are only required to exist.
+$(1)-signoff: $(1)-tree
+	$$($(1)_MAKE) $$($(1)_layout)
+	status=0; $$($(1)_MAKE) idle-power POWER_STAGE=final || status=1; \
+	$$($(1)_MAKE) handoff || status=1; \
+	$$(MAKE) --no-print-directory build/$(1)/parasitics/slow_1p08V_125C.spef || status=1; \
+	$$(MAKE) --no-print-directory check-$(1)-bench || status=1; \
+	python3 scripts/fault_inputs.py --present $$($(1)_signoff) > /dev/null || status=1; \
+	signoff run $$($(1)_signoff) --out build/signoff/$(1) $$(SIGNOFF_FLAGS) || status=1; \
+	for check in $$($(1)_own_checks); do $$($(1)_MAKE) $$$$check || status=1; done; \
+	$$(if $$($(1)_layout_sums),$$(MAKE) --no-print-directory $(1)-layout-unchanged || status=1;) \
+	exit $$$$status
 
-# Release 2.0's layout, its hand-off, the parasitics above, its whole sign-off and the own checks
-# of the targets that sign-off does not measure. Every part runs, and the target fails if any of
-# them does. The hand-off comes ahead of the sign-off, which holds views/2.0 to it, and its models
-# take their power from the idle-power check. The faults run make inside the copy, which the
-# project's make cannot be asked for, so their inputs are only required to exist.
-R2_OWN_CHECKS := "checks scan-shift check-floorplan SCAN_NETLIST=build/flow/final.v" \
-    "gated-flops GATED_NETLIST=build/flow/final.v" xcheck-netlist \
-    "xcheck-netlist XCHECK_NETLIST=build/flow/final.v" "macro-leads SLOW_SPEF=$(R2_TREE_SLOW_SPEF)" \
-    "worst-paths SLOW_SPEF=$(R2_TREE_SLOW_SPEF)" "row-timing check-models" row-timing-shift check-model-power
+# A release that is handed off keeps its layout: its layout views (GDS with its dates taken as zero,
+# abstract, routed netlist and parasitics) are held to the sums of its release run.
+$(1)-layout-unchanged: build/$(1)/handoff/manifest.json scripts/layout_sums.py $$($(1)_layout_sums)
+	python3 scripts/layout_sums.py check --folder build/$(1)/handoff --sums $$($(1)_layout_sums)
 
-.PHONY: r2-signoff
-r2-signoff: r2-tree
-	$(R2) gds
-	status=0; $(R2) idle-power POWER_STAGE=final || status=1; \
-	$(R2) handoff || status=1; \
-	$(MAKE) --no-print-directory $(R2_SLOW_SPEF) || status=1; \
-	$(MAKE) --no-print-directory check-r2-bench || status=1; \
-	python3 scripts/fault_inputs.py --present $(R2_SIGNOFF) > /dev/null || status=1; \
-	signoff run $(R2_SIGNOFF) --out build/signoff/r2 $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(R2_OWN_CHECKS); do $(R2) $$check || status=1; done; \
-	exit $$status
-
-# the macros' leads on sign-off's parasitics of the routed layout
-.PHONY: r2-macro-leads
-r2-macro-leads: r2-tree $(R2_SLOW_SPEF)
-	$(R2) macro-leads SLOW_SPEF=$(R2_TREE_SLOW_SPEF)
-
-# Release 2.0's views in views/2.0, copied once their own checks pass: the abstract, the
-# functional models with power and the shift models.
-R2_VIEWS := views/2.0
-
-.PHONY: r2-views
-r2-views: r2-tree
-	$(R2) check-lef model-views MODEL_VIEWS=$(CURDIR)/$(R2_VIEWS)
-	cp build/r2/handoff/attock_pic.lef $(R2_VIEWS)/
+$(1)-macro-leads: $(1)-tree build/$(1)/parasitics/slow_1p08V_125C.spef
+	$$($(1)_MAKE) macro-leads SLOW_SPEF=$$(TREE_SLOW_SPEF)
 
 # the ten worst setup paths on the same parasitics
-.PHONY: r2-worst-paths
-r2-worst-paths: r2-tree $(R2_SLOW_SPEF)
-	$(R2) worst-paths SLOW_SPEF=$(R2_TREE_SLOW_SPEF)
+$(1)-worst-paths: $(1)-tree build/$(1)/parasitics/slow_1p08V_125C.spef
+	$$($(1)_MAKE) worst-paths SLOW_SPEF=$$(TREE_SLOW_SPEF)
 
-# The README's picture of release 2.0's routed block, cut to 64 colours so that it stays small
-R2_PICTURE := doc/images/attock_pic_137m_routed.png
+# The release's views, copied once their own checks pass: the abstract, the functional models with
+# power and the shift models.
+$(1)-views: $(1)-tree
+	$$($(1)_MAKE) check-lef $$($(1)_view_checks) model-views MODEL_VIEWS=$$(CURDIR)/views/$$($(1)_version)
+	cp build/$(1)/handoff/attock_pic.lef views/$$($(1)_version)/
 
-.PHONY: r2-picture
-r2-picture: r2-tree
-	$(R2) build/flow/final.png
-	convert build/r2/flow/final.png -background white -alpha remove -strip -colors 64 PNG8:$(R2_PICTURE)
+# The README's picture of the routed block, cut to 64 colours so that it stays small
+$(1)-picture: $(1)-tree
+	$$($(1)_MAKE) build/flow/final.png
+	convert build/$(1)/flow/final.png -background white -alpha remove -strip -colors 64 PNG8:$$($(1)_picture)
+
+# Workload power by unit and group, with the clock tree by level, read from sign-off's power run
+# at the typical corner, and beside the release before where one is named. The power run is made
+# again when the routed layout, the netlist or the configuration changes in content.
+build/$(1)/power/signoff.hash: FORCE
+	$$(call stamp,build/$(1)/flow/final.def build/$(1)/flow/final.v build/$(1)/design.json $$($(1)_signoff))
+build/signoff/$(1)-power/report.json: build/$(1)/power/signoff.hash
+	signoff run $$($(1)_signoff) --only power --out build/signoff/$(1)-power
+
+build/$(1)/power/units.txt: build/signoff/$(1)-power/report.json build/$(1)/power/signoff.hash \
+        scripts/power_units.py scripts/gated_flops.py
+	$$(POWER_UNITS) --release $$($(1)_version) build/signoff/$(1)-power build/$(1)/flow/final.v \
+	    $$(call design_period,build/$(1)/design.json) > $$@
+
+ifneq ($$($(1)_power_before),)
+build/$(1)/power/against_$$($$($(1)_power_before)_version).txt: build/$$($(1)_power_before)/power/units.txt \
+        build/$(1)/power/units.txt
+	$$(POWER_UNITS) --release $$($$($(1)_power_before)_version) build/signoff/$$($(1)_power_before)-power \
+	    build/$$($(1)_power_before)/flow/final.v $$(call design_period,build/$$($(1)_power_before)/design.json) \
+	    --release $$($(1)_version) build/signoff/$(1)-power build/$(1)/flow/final.v \
+	    $$(call design_period,build/$(1)/design.json) > $$@
+endif
+
+$(1)-power-units: build/$(1)/power/units.txt $$(if $$($(1)_power_before),build/$(1)/power/against_$$($$($(1)_power_before)_version).txt)
+
+# Any other target of the release (r2-synth, r21-place, r21-gds, r2-checks), made in the copy.
+$(1)-%: $(1)-tree
+	$$($(1)_MAKE) $$*
+endef
+
+# Release 2.0, the 137.63 MHz speed grade: release 1.1's sources with the speed grade's change
+r2_version := 2.0
+r2_patches := $(eco1_patch) release2/speed-grade.patch
+r2_settings := --setting FULL_VIEW_SET=1 --setting 'MODEL_POWER_NOTES_SECTION=Power at 137.63 MHz'
+r2_signoff := signoff/$(TOP)_137m.toml
+r2_layout := gds
+r2_own_checks := "checks scan-shift check-floorplan SCAN_NETLIST=build/flow/final.v" \
+    "gated-flops GATED_NETLIST=build/flow/final.v" xcheck-netlist \
+    "xcheck-netlist XCHECK_NETLIST=build/flow/final.v" "macro-leads SLOW_SPEF=$(TREE_SLOW_SPEF)" \
+    "worst-paths SLOW_SPEF=$(TREE_SLOW_SPEF)" "row-timing check-models" row-timing-shift check-model-power
+r2_view_checks :=
+r2_picture := doc/images/attock_pic_137m_routed.png
+r2_power_before :=
+r2_layout_sums := handoff/release_2.0.sha256
+
+# Release 2.1, the speed grade at release 1.1's energy per cycle: release 2.0's sources with its own
+# change. It drops into release 2.0's place in the chip, so its abstract is held to views/2.0's.
+r21_version := 2.1
+r21_patches := $(r2_patches) release2/power-recovery.patch
+r21_settings := --setting FULL_VIEW_SET=1 --setting RECOVER_STAGE=1 --setting 'MODEL_POWER_NOTES_SECTION=Power of release 2.1'
+r21_signoff := signoff/$(TOP)_137m_lp.toml
+r21_layout := gds
+r21_lef_unchanged := check-lef-unchanged RELEASE_LEF=views/2.0/attock_pic.lef LEF_COMPARE=--geometry
+r21_own_checks := $(r2_own_checks) "$(r21_lef_unchanged)" unit-benches
+r21_view_checks := $(r21_lef_unchanged)
+r21_picture := doc/images/attock_pic_137m_lp_routed.png
+r21_power_before := r2
+r21_layout_sums := handoff/release_2.1.sha256
+
+COPY_RELEASES := r2 r21
+$(foreach release,$(COPY_RELEASES),$(eval $(call release_copy,$(release))))
 
 # Full-load power by group of releases 1.1 and 2.0, from the idle-power runs on their final layouts
 ECO1_POWER := build/eco1/power/final
@@ -421,130 +478,6 @@ ECO1_POWER := build/eco1/power/final
 r2-power-groups:
 	python3 scripts/power_groups.py --release 1.1 $(ECO1_POWER) $(ECO1_TREE)/design.json \
 	    --release 2.0 build/r2/power/final build/r2/design.json
-
-# Workload power of release 2.0 by unit and group, with its clock tree by level. Sign-off's power
-# run is made again whenever the routed layout is newer than its report.
-R2_POWER_RUN := build/signoff/r2-power
-
-$(R2_POWER_RUN)/report.json: build/r2/flow/final.def
-	signoff run $(R2_SIGNOFF) --only power --out $(R2_POWER_RUN)
-
-build/r2/power/units.txt: $(R2_POWER_RUN)/report.json build/r2/flow/final.v scripts/power_units.py scripts/gated_flops.py
-	mkdir -p $(@D)
-	$(POWER_UNITS) --release 2.0 $(R2_POWER_RUN) build/r2/flow/final.v $(call design_period,build/r2/design.json) > $@
-
-.PHONY: r2-power-units
-r2-power-units: build/r2/power/units.txt
-
-# Any other target of release 2.0 (r2-synth, r2-place, r2-gds, r2-checks), made in the copy.
-r2-%: r2-tree
-	$(R2) $*
-
-# Release 2.1, the speed grade at release 1.1's energy per cycle, builds as release 2.0 does, from
-# release 2.0's sources with its own change on top, in build/r21.
-R21_TREE := build/r21/tree
-r21_patch := release2/power-recovery.patch
-R21 := $(MAKE) --no-print-directory -C $(R21_TREE) PROJECT_ROOT=$(CURDIR)
-R21_SIGNOFF := signoff/$(TOP)_137m_lp.toml
-
-.PHONY: r21-tree r21-early r21-quick r21-ci check-r21-bench
-r21-tree: $(R21_TREE)/design.json
-$(R21_TREE).hash: FORCE
-	$(call stamp,$(PROJECT_FILES))
-$(R21_TREE)/design.json: $(R21_TREE).hash
-	python3 scripts/eco_tree.py write --patch $(eco1_patch) --patch $(r2_patch) --patch $(r21_patch) \
-	    --out $(R21_TREE) --design-out build/r21/design.json --setting FULL_VIEW_SET=1 --setting RECOVER_STAGE=1 \
-	    --setting 'MODEL_POWER_NOTES_SECTION=Power of release 2.1'
-	ln -sfn .. $(R21_TREE)/build
-
-r21-early: r21-tree
-	$(R21) place
-	signoff run $(R21_SIGNOFF) --early build/r21/flow/place.def --out build/signoff/r21.early
-
-r21-quick: r21-tree
-	signoff run $(R21_SIGNOFF) --only $(QUICK_CHECKS) --out build/signoff/r21-quick
-
-# Release 2.1 is judged by release 1.1's top-level testbench and cases, unchanged.
-check-r21-bench: r21-tree eco1-tree
-	python3 scripts/same_bench.py --reference $(ECO1_TREE) --copy $(R21_TREE)
-
-r21-ci: check-r21-bench r21-quick r21-early
-	$(R21) model-tests unit-benches stage-budget equivalence check-floorplan
-
-# Sign-off's slow-corner parasitics of release 2.1's routed layout, as for release 2.0
-R21_EXTRACTION := build/r21/parasitics/signoff
-R21_SLOW_SPEF := build/r21/parasitics/slow_1p08V_125C.spef
-R21_TREE_SLOW_SPEF := $(patsubst build/r21/%,build/%,$(R21_SLOW_SPEF))
-
-$(R21_SLOW_SPEF): build/r21/flow/final.def
-	signoff run $(R21_SIGNOFF) --only parasitics --out $(R21_EXTRACTION)
-	cp $(R21_EXTRACTION)/parasitics/$(@F) $@
-
-# Release 2.1 drops into release 2.0's place in the chip, so its abstract is held to views/2.0's.
-R21_OWN_CHECKS := "checks scan-shift check-floorplan SCAN_NETLIST=build/flow/final.v" \
-    "gated-flops GATED_NETLIST=build/flow/final.v" xcheck-netlist \
-    "xcheck-netlist XCHECK_NETLIST=build/flow/final.v" "macro-leads SLOW_SPEF=$(R21_TREE_SLOW_SPEF)" \
-    "worst-paths SLOW_SPEF=$(R21_TREE_SLOW_SPEF)" "row-timing check-models" row-timing-shift check-model-power \
-    "check-lef-unchanged RELEASE_LEF=views/2.0/attock_pic.lef LEF_COMPARE=--geometry" unit-benches
-
-.PHONY: r21-signoff
-r21-signoff: r21-tree
-	$(R21) gds
-	status=0; $(R21) idle-power POWER_STAGE=final || status=1; \
-	$(R21) handoff || status=1; \
-	$(MAKE) --no-print-directory $(R21_SLOW_SPEF) || status=1; \
-	$(MAKE) --no-print-directory check-r21-bench || status=1; \
-	python3 scripts/fault_inputs.py --present $(R21_SIGNOFF) > /dev/null || status=1; \
-	signoff run $(R21_SIGNOFF) --out build/signoff/r21 $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(R21_OWN_CHECKS); do $(R21) $$check || status=1; done; \
-	exit $$status
-
-.PHONY: r21-macro-leads r21-worst-paths r21-views r21-picture
-r21-macro-leads: r21-tree $(R21_SLOW_SPEF)
-	$(R21) macro-leads SLOW_SPEF=$(R21_TREE_SLOW_SPEF)
-
-r21-worst-paths: r21-tree $(R21_SLOW_SPEF)
-	$(R21) worst-paths SLOW_SPEF=$(R21_TREE_SLOW_SPEF)
-
-# release 2.1's views in views/2.1, copied once their own checks pass
-R21_VIEWS := views/2.1
-
-r21-views: r21-tree
-	$(R21) check-lef check-lef-unchanged RELEASE_LEF=views/2.0/attock_pic.lef LEF_COMPARE=--geometry model-views \
-	    MODEL_VIEWS=$(CURDIR)/$(R21_VIEWS)
-	cp build/r21/handoff/attock_pic.lef $(R21_VIEWS)/
-
-# The README's picture of release 2.1's routed block, cut to 64 colours so that it stays small
-R21_PICTURE := doc/images/attock_pic_137m_lp_routed.png
-
-r21-picture: r21-tree
-	$(R21) build/flow/final.png
-	convert build/r21/flow/final.png -background white -alpha remove -strip -colors 64 PNG8:$(R21_PICTURE)
-
-# Workload power of release 2.1 by unit and group, and beside release 2.0's
-R21_POWER_RUN := build/signoff/r21-power
-
-$(R21_POWER_RUN)/report.json: build/r21/flow/final.def
-	signoff run $(R21_SIGNOFF) --only power --out $(R21_POWER_RUN)
-
-build/r21/power/units.txt: $(R21_POWER_RUN)/report.json build/r21/flow/final.v scripts/power_units.py \
-        scripts/gated_flops.py
-	mkdir -p $(@D)
-	$(POWER_UNITS) --release 2.1 $(R21_POWER_RUN) build/r21/flow/final.v \
-	    $(call design_period,build/r21/design.json) > $@
-
-build/r21/power/against_2.0.txt: $(R2_POWER_RUN)/report.json $(R21_POWER_RUN)/report.json \
-        build/r2/flow/final.v build/r21/flow/final.v scripts/power_units.py scripts/gated_flops.py
-	mkdir -p $(@D)
-	$(POWER_UNITS) --release 2.0 $(R2_POWER_RUN) build/r2/flow/final.v $(call design_period,build/r2/design.json) \
-	    --release 2.1 $(R21_POWER_RUN) build/r21/flow/final.v $(call design_period,build/r21/design.json) > $@
-
-.PHONY: r21-power-units
-r21-power-units: build/r21/power/units.txt build/r21/power/against_2.0.txt
-
-# Any other target of release 2.1 (r21-synth, r21-place, r21-gds, r21-checks), made in the copy.
-r21-%: r21-tree
-	$(R21) $*
 endif
 
 clean:
