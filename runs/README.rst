@@ -25,7 +25,8 @@ rebuilt all three layouts from an empty build folder; its row gives release 2.0'
 21 to 24 are release 2.1's: run 21 split release 2.0's power by unit and tried release 2.1's
 layouts, run 22 took one of them through the whole sign-off, run 23 signed off the layout of
 ``views/2.1``, and run 24, the release run of all four releases, rebuilt every layout from an
-empty build folder.
+empty build folder. Run 25 rebuilt releases 2.0 and 2.1 with the Makefile's one recipe for the
+releases' copies and found their views and layout views unchanged.
 
 ===  =======  =======  =========  ========  ========  =========  ========  ===  ===============  =====  ================================
 run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  cell area (um2)  util.  record
@@ -54,6 +55,7 @@ run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  
 22   6696cd8  5        sign-off   +0.048    0         +0.088     not kept  0    543,777          56.2%  `22-r21-first-signoff.rst`_
 23   7f08476  5        sign-off   +0.053    0         +0.088     1 edge    0    559,456          56.9%  `23-r21-signoff.rst`_
 24   4b5d50b  5        release    +0.053    0         +0.088     1 edge    0    559,456          56.9%  `24-release-2.1.rst`_
+25   8a709d2  5        rebuild    --        --        --         --        --   see record       --     `25-one-recipe.rst`_
 ===  =======  =======  =========  ========  ========  =========  ========  ===  ===============  =====  ================================
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
@@ -80,3 +82,4 @@ run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  
 .. _22-r21-first-signoff.rst: 22-r21-first-signoff.rst
 .. _23-r21-signoff.rst: 23-r21-signoff.rst
 .. _24-release-2.1.rst: 24-release-2.1.rst
+.. _25-one-recipe.rst: 25-one-recipe.rst
