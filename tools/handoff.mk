@@ -94,8 +94,10 @@ LEF_COMPARE ?=
 check-lef-unchanged: $(HANDOFF)/attock_pic.lef $(RELEASE_LEF) scripts/compare_lef.py
 	python3 scripts/compare_lef.py --release $(RELEASE_LEF) --lef $(HANDOFF)/attock_pic.lef $(LEF_COMPARE)
 
-# The GDS is the flow's, streamed from its final DEF, which must be the copied database's.
-$(HANDOFF)/attock_pic.gds: $(FLOW)/final.gds $(FLOW)/final.def $(HANDOFF_WORK)/attock_pic.def
+# The GDS is the flow's, streamed from its final DEF, which must be the copied database's. A
+# release with a fill stage (FILL_STAGE=1 in its release.mk) hands off the GDS with its fill.
+HANDOFF_GDS := $(FLOW)/$(if $(filter 1,$(FILL_STAGE)),fill,final).gds
+$(HANDOFF)/attock_pic.gds: $(HANDOFF_GDS) $(FLOW)/final.def $(HANDOFF_WORK)/attock_pic.def
 	grep -v '^#' $(FLOW)/final.def > $(HANDOFF_WORK)/flow.def
 	grep -v '^#' $(HANDOFF_WORK)/attock_pic.def | cmp -s - $(HANDOFF_WORK)/flow.def \
 	    || { echo "$(FLOW)/final.def is not the layout of the copied database"; exit 1; }
