@@ -201,6 +201,9 @@ def describe_cell(group):
 
     inputs = [name for name, direction in cell.directions.items() if direction == "input"]
     outputs = [name for name, direction in cell.directions.items() if direction == "output"]
+    if not inputs and len(outputs) == 1 and pins[outputs[0]].attrs.get("function", "").strip() in ("0", "1"):
+        cell.kind = "tie"
+        return cell
     if len(inputs) == 1 and len(outputs) == 1:
         function = pins[outputs[0]].attrs.get("function", "").strip()
         buffer = BUFFER_FUNCTION.match(function)
@@ -423,7 +426,7 @@ def unit_of(instance):
     return head[0] if len(head) > 1 else "(top level)"
 
 
-def trace_clocks(netlist, cells, roots):
+def trace_clocks(netlist, cells, roots, spare_prefix=None):
     drivers = {}
     for cell_type, name, connections in netlist.instances:
         cell = cells.get(cell_type)
@@ -447,6 +450,13 @@ def trace_clocks(netlist, cells, roots):
         if len(bits) != 1:
             raise CheckError(f"pin {pin} of {instance} is not connected to one net")
         return bits[0]
+
+    # A spare flop's clock is tied, to a constant or to a tie cell, until a change puts it to use.
+    def tied(bit):
+        if bit[0] == "const":
+            return True
+        driver = drivers.get(bit[1])
+        return driver is not None and driver[0].kind == "tie"
 
     # Each net is memoized with its root and whether a clock gate lies between it and the root.
     memo = {}
@@ -499,6 +509,9 @@ def trace_clocks(netlist, cells, roots):
         bits = connections.get(cell.clock, [])
         if len(bits) != 1:
             raise CheckError(f"clock pin {cell.clock} of {name} is not connected to one net")
+        if spare_prefix and name.startswith(spare_prefix) and tied(bits[0]):
+            flops.append((name, cell.kind, "a tie (spares)", False))
+            continue
         root, gated = trace(bits[0], name)
         flops.append((name, cell.kind, root, gated))
     return flops
@@ -510,6 +523,7 @@ def main():
     parser.add_argument("--liberty", action="append", required=True, help="Liberty file of the cells and macros")
     parser.add_argument("--clock", action="append", required=True, help="clock input port")
     parser.add_argument("--limit", type=float, required=True, help="least share of gated flops, in percent")
+    parser.add_argument("--spare-prefix", help="name prefix of spare flops, whose tied clocks count as ungated")
     options = parser.parse_args()
 
     try:
@@ -518,7 +532,7 @@ def main():
         missing = [clock for clock in options.clock if clock not in netlist.inputs]
         if missing:
             raise CheckError(f"clock ports {', '.join(missing)} are not inputs of {netlist.module}")
-        flops = trace_clocks(netlist, cells, set(options.clock))
+        flops = trace_clocks(netlist, cells, set(options.clock), options.spare_prefix)
     except (CheckError, ValueError, IndexError, KeyError) as error:
         print(f"error: {error}")
         print("CHECK gated-flops FAIL could not be measured")

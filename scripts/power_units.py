@@ -27,7 +27,7 @@ SUM_PORTS = [f"u_sum[{index}]" for index in range(4)]
 UNITS = LANES + ["u_lane_sum"] + SUM_PORTS + ["u_estimate", "u_seek", "u_capture", "u_cancel", "u_regs", "u_ring",
                                               "u_clock", "u_pass"]
 REST = ["top level", "clock tree", "port buffers", "hold buffers", "timing repair", "tie cells", "antenna diodes",
-        "fill cells"]
+        "fill cells", "spare cells"]
 SUBTOTALS = {"lanes": LANES, "sum ports": SUM_PORTS}
 ROW_ORDER = LANES + ["lanes"] + ["u_lane_sum"] + SUM_PORTS + ["sum ports"] + UNITS[10:] + REST
 
@@ -39,6 +39,7 @@ TOP_LEVEL_NAMES = [
     (re.compile(r"(input|output)\d+|scan_(in|out)\d+_buffer"), "port buffers"),
     (re.compile(r"(rebuffer|fanout|load_slew|max_cap|max_length|split|wire)\d+|remap\d+|clone_\d+_\S+"),
      "timing repair"),
+    (re.compile(r"spare_\d+_\w+"), "spare cells"),
 ]
 
 CHECK_TIMING = re.compile(r"setup|hold|recovery|removal|min_pulse_width|minimum_period|skew|nochange|non_seq")
@@ -455,6 +456,13 @@ def read_release(name, folder, netlist_path, period, cells, clock):
 
 # printing
 
+# The spare cells get a row only where a release has them, so that reports of earlier releases stay
+# as they were.
+def row_order(*releases):
+    return [label for label in ROW_ORDER
+            if label != "spare cells" or any(label in release["rows"] for release in releases)]
+
+
 def energy(release, value):
     return value * release["period"]
 
@@ -468,6 +476,7 @@ def clock_served(release, label):
 
 def print_release(release):
     period = release["period"]
+    order = row_order(release)
     total = sum(release["totals"].values())
     print(f"Release {release['name']}: {release['netlist']}, sign-off power run {release['folder']}")
     print(f"workload power {total:.3f} mW at {period} ns, {energy(release, total):.2f} pJ a cycle")
@@ -476,7 +485,7 @@ def print_release(release):
     heading = f"{'unit':<16} {'flops':>6}" + "".join(f" {GROUP_LABELS[group]:>13}" for group in GROUPS)
     print("Power by unit and group, mW")
     print(heading + f" {'total':>9}")
-    for label in ROW_ORDER + ["total"]:
+    for label in order + ["total"]:
         row = release["totals"] if label == "total" else release["rows"][label]
         flops = release["counts"]["flops"] if label == "total" else release["flops"][label]
         print(f"{label:<16} {flops:>6}" + "".join(f" {row[group]:>13.3f}" for group in GROUPS)
@@ -486,7 +495,7 @@ def print_release(release):
     # The register energy of a flop shows which banks load on every cycle.
     print(f"Energy a cycle by unit and group, pJ (at {period} ns)")
     print(heading + f" {'total':>9} {'fJ a flop':>10}")
-    for label in ROW_ORDER + ["total"]:
+    for label in order + ["total"]:
         row = release["totals"] if label == "total" else release["rows"][label]
         flops = release["counts"]["flops"] if label == "total" else release["flops"][label]
         per_flop = f"{energy(release, row['register']) * 1e3 / flops:>10.1f}" if flops else f"{'':>10}"
@@ -507,7 +516,7 @@ def print_release(release):
 
     print("Clock tree by the unit whose registers and macros it clocks")
     print(f"{'unit':<16} {'gates':>6} {'buffers':>8} {'inverters':>10} {'mW':>8} {'pJ':>8}")
-    for label in ROW_ORDER + ["shared"]:
+    for label in order + ["shared"]:
         counter = clock_served(release, label)
         if not counter:
             continue
@@ -549,11 +558,12 @@ def print_release(release):
 
 def print_comparison(first, second):
     name_a, name_b = first["name"], second["name"]
+    order = row_order(first, second)
     print(f"Release {name_a} against {name_b}, energy a cycle in pJ ({first['period']} and {second['period']} ns)")
     print(f"{'':<16} {'flops':>21} {'total':>31} {'difference by group':>55}")
     print(f"{'unit':<16} {name_a:>10} {name_b:>10} {name_a:>9} {name_b:>9} {'difference':>11}"
           + "".join(f" {GROUP_LABELS[group]:>13}" for group in GROUPS))
-    for label in ROW_ORDER + ["total"]:
+    for label in order + ["total"]:
         row_a = first["totals"] if label == "total" else first["rows"][label]
         row_b = second["totals"] if label == "total" else second["rows"][label]
         flops_a = first["counts"]["flops"] if label == "total" else first["flops"][label]
@@ -567,7 +577,7 @@ def print_comparison(first, second):
 
     print("Clock tree by the unit it clocks, pJ a cycle")
     print(f"{'unit':<16} {'gates ' + name_a:>10} {'gates ' + name_b:>10} {name_a:>9} {name_b:>9} {'difference':>11}")
-    for label in ROW_ORDER + ["shared"]:
+    for label in order + ["shared"]:
         counter_a = clock_served(first, label)
         counter_b = clock_served(second, label)
         if not counter_a and not counter_b:
