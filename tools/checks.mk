@@ -54,16 +54,17 @@ latency:
 	    --limit $(LATENCY_LIMIT)
 
 # share of flops behind a clock gate, in the synthesized netlist unless another is named, and in
-# the placed one
+# the placed one. Spare flops, named under the flow's spare prefix, count as ungated.
 GATED_NETLIST ?= $(FLOW)/synth.v
+SPARE_PREFIX := $(shell sed -n 's/^set ::spare_prefix \([^ ]*\)$$/\1/p' flow/setup.tcl)
 
 gated-flops: $(GATED_NETLIST)
 	python3 scripts/gated_flops.py $< $(addprefix --liberty ,$(CHECK_LIBS)) --clock clk --clock ring_in_clk \
-	    --limit $(GATED_SHARE_LIMIT)
+	    --limit $(GATED_SHARE_LIMIT) $(if $(SPARE_PREFIX),--spare-prefix $(SPARE_PREFIX))
 
 gated-flops-placed: $(FLOW)/place.v
 	python3 scripts/gated_flops.py $< $(addprefix --liberty ,$(CHECK_LIBS)) --clock clk --clock ring_in_clk \
-	    --limit $(GATED_SHARE_LIMIT)
+	    --limit $(GATED_SHARE_LIMIT) $(if $(SPARE_PREFIX),--spare-prefix $(SPARE_PREFIX))
 
 # unit benches, each built on its own and run once
 UNIT_BENCHES := $(basename $(notdir $(wildcard $(BENCH)/unit/*_tb.sv)))
