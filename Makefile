@@ -162,6 +162,28 @@ $(FLOW)/final.gds: $(FLOW)/gds.hash | $(FLOW)/final.odb
 	    || { status=$$?; $(call tool_failed,klayout,$(FLOW)/logs/gds.log); }
 	grep '^merge_gds:' $(FLOW)/logs/gds.log
 
+# Fill of a release with a fill stage (FILL_STAGE=1 in its release.mk): the final GDS with fill shapes
+# added in its top cell. After a metal-only change, FILL_FLAGS='-rd layers="Metal2 Metal3" -rd
+# keep=GDS' fills the changed layers again and keeps the base layers' fill of an earlier GDS.
+$(FLOW)/fill.hash: $(FLOW)/gds.hash FORCE
+	$(call stamp,$< flow/fill.py)
+$(FLOW)/fill.gds: $(FLOW)/fill.hash | $(FLOW)/final.gds
+	klayout -zz -r flow/fill.py -rd input=$(FLOW)/final.gds -rd design=$(FLOW)/final.def \
+	    -rd layer_map=$(PLATFORM)/sg13g2.map -rd lef_files="$(PLATFORM)/lef/sg13g2_tech.lef $(CELL_LEFS)" \
+	    -rd top=$(TOP) -rd output=$@ $(FILL_FLAGS) > $(FLOW)/logs/fill.log 2>&1 \
+	    || { status=$$?; $(call tool_failed,klayout,$(FLOW)/logs/fill.log); }
+	grep '^fill:' $(FLOW)/logs/fill.log
+
+.PHONY: fill density
+fill: $(FLOW)/fill.gds
+
+# Density of each layer of the kit's density rules on the GDS with its fill, globally and in 800 um
+# windows, for the run record. The kit's rules themselves run in sign-off's density variant.
+density: $(FLOW)/fill.gds
+	@mkdir -p $(FLOW)/reports
+	python3 scripts/density.py $< --top $(TOP) > $(FLOW)/reports/density.txt
+	cat $(FLOW)/reports/density.txt
+
 ifeq ($(ECO),)
 # DEFs and netlists written beside each stage's database
 $(FLOW)/floorplan.def: $(FLOW)/floorplan.odb ;
@@ -197,6 +219,15 @@ check-floorplan: $(RELEASE_FLOW)/floorplan.def $(FLOW)/final.def
 endif
 check-floorplan:
 	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK) --settings flow/setup.tcl $(addprefix --lef ,$(CELL_LEFS))
+
+# Spare islands of the routed layout for the integration notes, and the reach of each kind of spare
+# cell from the logic, where the flow has a spare stage. SPARE_MAP_FLAGS takes --drop-island NAME
+# for a fault.
+.PHONY: spare-map
+spare-map: $(FLOW)/final.def
+	@mkdir -p $(FLOW)/reports
+	python3 scripts/spare_map.py $< $(addprefix --lef ,$(CELL_LEFS)) --settings flow/setup.tcl \
+	    --table $(FLOW)/reports/spare_map.rst $(SPARE_MAP_FLAGS)
 
 # Register-to-register stages over the logic budget at placement, where the flow holds the report
 # script (release 2.0's does)
@@ -260,17 +291,23 @@ define release_signoff
 	exit $$status
 endef
 
-# Release 1.0's target runs the sign-offs of releases 1.1, 2.0 and 2.1 beside its own, two at a
-# time, since one whole sign-off takes up to 13 GB. Each part's output comes out in one piece when
-# it ends, and every part runs whatever another gives.
+# Release 1.0's target runs the sign-offs of releases 1.1, 2.0, 2.1 and 2.2 and release 2.2's density
+# variant beside its own, two at a time unless SIGNOFF_JOBS says otherwise, since one whole sign-off
+# takes up to 13 GB. Each part's output comes out in one piece when it ends, and every part runs
+# whatever another gives.
 SIGNOFF_JOBS ?= 2
 
 # The patched copies are written first, so that no two parts write one at the same time.
 ifeq ($(ECO),)
 .PHONY: release-1.0-signoff
+# A release with variants has its layout made first, so that its variants and its own sign-off
+# read the same files and no two parts build them at once.
+VARIANT_RELEASES = $(foreach release,$(COPY_RELEASES),$(if $($(release)_variants),$(release)))
+
 signoff: gds eco1-tree $(addsuffix -tree,$(COPY_RELEASES))
+	$(MAKE) --no-print-directory $(addsuffix -layout,$(VARIANT_RELEASES))
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) -Orecurse release-1.0-signoff eco1-signoff \
-	    $(addsuffix -signoff,$(COPY_RELEASES))
+	    $(addsuffix -signoff,$(COPY_RELEASES)) $(addsuffix -variants,$(VARIANT_RELEASES))
 
 release-1.0-signoff: gds
 	$(release_signoff)
@@ -336,7 +373,7 @@ TREE_SLOW_SPEF := build/parasitics/slow_1p08V_125C.spef
 
 define release_copy
 .PHONY: $(1)-tree $(1)-early $(1)-quick $(1)-ci check-$(1)-bench $(1)-signoff $(1)-macro-leads \
-    $(1)-worst-paths $(1)-views $(1)-picture $(1)-power-units $(1)-layout-unchanged
+    $(1)-worst-paths $(1)-views $(1)-picture $(1)-power-units $(1)-layout-unchanged $(1)-layout $(1)-variants
 $(1)_MAKE = $$(MAKE) --no-print-directory -C build/$(1)/tree PROJECT_ROOT=$$(CURDIR)
 
 $(1)-tree: build/$(1)/tree/design.json
@@ -392,6 +429,18 @@ $(1)-signoff: $(1)-tree
 # abstract, routed netlist and parasitics) are held to the sums of its release run.
 $(1)-layout-unchanged: build/$(1)/handoff/manifest.json scripts/layout_sums.py $$($(1)_layout_sums)
 	python3 scripts/layout_sums.py check --folder build/$(1)/handoff --sums $$($(1)_layout_sums)
+
+# the layout alone, which the release's sign-off variants read beside its own sign-off
+$(1)-layout: $(1)-tree
+	$$($(1)_MAKE) $$($(1)_layout)
+
+# Variants of the release's configuration (the kit's density rules on, for release 2.2) run on the
+# same layout without the release bars, since each keeps a pending row of its own.
+$(1)-variants: $(1)-tree
+	status=0; for variant in $$($(1)_variants); do \
+	    signoff run signoff/$$$$variant.toml --out build/signoff/$$$$variant $$(filter-out --release,$$(SIGNOFF_FLAGS)) \
+	        || status=1; \
+	done; exit $$$$status
 
 $(1)-macro-leads: $(1)-tree build/$(1)/parasitics/slow_1p08V_125C.spef
 	$$($(1)_MAKE) macro-leads SLOW_SPEF=$$(TREE_SLOW_SPEF)
@@ -469,7 +518,24 @@ r21_picture := doc/images/attock_pic_137m_lp_routed.png
 r21_power_before := r2
 r21_layout_sums := handoff/release_2.1.sha256
 
-COPY_RELEASES := r2 r21
+# Release 2.2, the tape-out base of the grade: release 2.1's sources with spare-cell islands, inserted
+# by a stage of their own after scan stitching, and fill, added to the final GDS by a stage after
+# the final one. Its abstract is held to views/2.0's, as release 2.1's is. The kit's density rules
+# run in a variant of its configuration, on the same GDS.
+r22_version := 2.2
+r22_patches := $(r21_patches) release2/tapeout-base.patch
+r22_settings := --setting FULL_VIEW_SET=1 --setting RECOVER_STAGE=1 --setting SPARE_STAGE=1 --setting FILL_STAGE=1 \
+    --setting 'MODEL_POWER_NOTES_SECTION=Power of release 2.2'
+r22_signoff := signoff/$(TOP)_137m_base.toml
+r22_layout := gds fill
+r22_own_checks := $(r21_own_checks) spare-map
+r22_view_checks := $(r21_lef_unchanged)
+r22_picture := doc/images/attock_pic_137m_base_routed.png
+r22_power_before := r21
+r22_layout_sums :=
+r22_variants := $(TOP)_137m_base_density
+
+COPY_RELEASES := r2 r21 r22
 $(foreach release,$(COPY_RELEASES),$(eval $(call release_copy,$(release))))
 
 # Full-load power by group of releases 1.1 and 2.0, from the idle-power runs on their final layouts

@@ -1013,3 +1013,35 @@ row of four instances at 7.266 ns the models agree with the netlists within 39 p
 94 ps), and hold from west to east at the slow corner is 0.578 ns at the west entry, 20.493 to
 20.800 ns on the links and 19.961 ns at the east exit on the models. In shift at 25 MHz they agree
 within 18 ps. These figures are run 23's.
+
+Power of release 2.2
+====================
+
+Release 2.2 is release 2.1 with 45 spare islands and fill (see Spare cells and Fill and density).
+Its models carry power in the same statements, built by ``make r22-model-power`` from release
+2.2's routed netlist, spares included, with the same workload and ``clk`` at 7.266 ns. The spare
+cells add their leakage and nothing else, because their inputs are tied and the spare flops'
+clocks too.
+
+=================  ==============  ========  ========
+corner             standard cells  SRAMs     total
+                   uW              uW        uW
+=================  ==============  ========  ========
+slow_1p08V_125C    30.99           10.24     41.23
+typ_1p20V_25C      7.09            1.67      8.76
+fast_1p32V_m40C    15.83           4.55      20.38
+=================  ==============  ========  ========
+
+=================  =========  =========  =========  ==========  ===============  ===============
+corner             ``clk``    ``clk``    ``clk``    ``clk``     ``ring_in_clk``  ``ring_in_clk``
+                   cells, mW  SRAMs, mW  total, mW  pJ a cycle  mW               pJ a cycle
+=================  =========  =========  =========  ==========  ===============  ===============
+slow_1p08V_125C    17.73      7.80       25.53      185.5       0.391            15.63
+typ_1p20V_25C      22.02      9.39       31.40      228.2       0.488            19.53
+fast_1p32V_m40C    27.21      12.08      39.29      285.5       0.593            23.72
+=================  =========  =========  =========  ==========  ===============  ===============
+
+Full load at the typical corner is 31.89 mW against release 2.1's 31.80 mW. Leakage rises by
+0.14 uW at the typical corner with the 945 spare and tie cells. The ring clock's figure rises from
+0.451 to 0.488 mW, because the clock tree was built again around the islands. These figures are
+from the hand-off build of run 26.
