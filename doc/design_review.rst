@@ -8,9 +8,10 @@ its failing case. A second review of the plan added DR-13 to DR-16, the review o
 release 1.1 change plan (clearing writes, delivered as an ECO on the routed release 1.0
 database) added DR-17 to DR-20, and the review of the release 2.0 speed-grade plan (137.63 MHz,
 built from a copy of its own) added DR-21 to DR-25, and the review of the release 2.1 plan (the
-speed grade at release 1.1's energy per cycle) added DR-26 to DR-31. Every fix below is part of the
-specification and the interface document, of the ECO's flow and sign-off configuration, or of
-release 2.0's and 2.1's copies of the sources and their flows. Bench runs are named by their ``test=`` argument
+speed grade at release 1.1's energy per cycle) added DR-26 to DR-31, and that of release 2.2 (the
+tape-out base) DR-32 to DR-34. Every fix below is part of the specification and the interface
+document, of the ECO's flow and sign-off configuration, or of release 2.0's, 2.1's and 2.2's
+copies of the sources and their flows. Bench runs are named by their ``test=`` argument
 (case files in ``tests/cases``), and model tests by their file in ``model/tests``.
 
 .. list-table::
@@ -338,6 +339,39 @@ release 2.0's and 2.1's copies of the sources and their flows. Bench runs are na
      - Scan shift clocks every flop, and in capture the gates follow their functional enables.
      - ``make r21-scan-shift`` through all eight chains and ``make r21-gated-flops`` on the
        routed netlist (runs 22 and 23)
+   * - DR-32
+     - high
+     - The block has no TopMetal2, which the specification keeps for the chip. With the density
+       rules on, TM2.c (at least 25% global) reads 0% on every run, the kit's rules cannot be
+       waived, and a pending row makes every run of that configuration SIGNOFF OPEN, so its
+       release run fails.
+     - The density rules run in a variant of release 2.2's configuration,
+       ``attock_pic_137m_base_density``, with the same locked limits on the same final GDS. Its one
+       pending row is TopMetal2's global rule with the specification's reason. The release
+       configuration ``attock_pic_137m_base`` runs without them and must reach SIGNOFF PASS.
+     - The density variant in ``make r22-variants`` (runs 26 and 27), every other density rule
+       passing; ``attock_pic_137m_base`` with the release bars (run 27)
+   * - DR-33
+     - high
+     - Islands placed after global placement hold scan flops with tied clocks and scan enables. The
+       stitching stage stops at the first one with no clock from a port, the floorplan check
+       reports scan flops off ``scan_en``, and the landing check's equivalence meets registers
+       that nothing reads.
+     - The islands are inserted by a stage of their own between scan stitching and the clock tree,
+       under the prefix ``spare_``, so the placed netlist that CI proves never holds them. The
+       stage checks' list of unclocked registers, the floorplan check and the gated-flop check
+       pass over the prefix with a written reason, and spare flops count as ungated.
+     - ``make r22-equivalence`` on the placed netlist (CI), ``make r22-scan-shift`` through every
+       chain and ``make r22-gated-flops`` on the routed netlist with spares, 90.3% (runs 26 and 27)
+   * - DR-34
+     - low
+     - Islands shared out by cell count give the four sum ports about 2.7 of 45 islands, while each
+       port's registers run along a 680 um macro edge, and the ring's east exit gets none.
+     - Islands go on a 300 um coverage grid first, then one or more to each separate group of
+       logic (three to each sum port's strip, the ring's two ends, the finger link), then by cell
+       count up to about 2% of the cells.
+     - ``make r22-spare-map``: the spare map in the integration notes and the largest distance
+       from a logic cell to each kind of spare cell, 269.5 um against 300 (runs 26 and 27)
 
 Two further cases were raised and need no change. With the full 2.7 ns of insertion charged to
 the launch clock an output port keeps only about 2 ns. Port budgets count from the mean clock

@@ -35,6 +35,10 @@ Release 2.0 is the 137.63 MHz grade of the same block, with its views in ``views
 outline, pins, clocks, timing, row and power differ in figures only, and the last two sections
 (Release 2.0, the 137.63 MHz grade, and Power at 137.63 MHz) give them.
 
+Release 2.2 is release 2.1 with spare cells and fill, the base for a later metal-only change. It
+takes release 2.1's place in the row unchanged, and the last sections (Power of release 2.2,
+Spare cells, Fill and density, Metal-only changes on release 2.2) give what differs.
+
 Outline and placement
 =====================
 
@@ -762,10 +766,10 @@ What the views do not cover
 * Full equivalence. Sign-off compares the routed netlist with the RTL only with ``scan_en`` and
   ``test_mode`` at 0, so the scan paths are not compared. Of its 13,478 compare points, 418
   rest on 64 random runs of 20,000 cycles rather than on a proof.
-* Metal fill and the density rules. The flow has no fill step and the sign-off DRC leaves the
-  density rules out, so the block has no fill and its density was not checked. The abstract
-  obstructs Metal1 to TopMetal1 over the whole block, so the chip's fill cannot reach inside it
-  either.
+* Metal fill and the density rules in releases 1.0 to 2.1. Their flows have no fill step and
+  their sign-off DRC leaves the density rules out, so those blocks have no fill and their density
+  was not checked. The abstract obstructs Metal1 to TopMetal1 over the whole block, so the chip's
+  fill cannot reach inside it either. Release 2.2 carries its own fill (Fill and density).
 * The kit's extra DRC rules at a release. A release sign-off of a block over 10,000 cells leaves
   them out. The record runs 08 (release 1.0) and 11 (releases 1.1 and 1.1.1, the same layout)
   ran them, and they passed.
@@ -1045,3 +1049,182 @@ Full load at the typical corner is 31.89 mW against release 2.1's 31.80 mW. Leak
 0.14 uW at the typical corner with the 945 spare and tie cells. The ring clock's figure rises from
 0.451 to 0.488 mW, because the clock tree was built again around the islands. These figures are
 from the hand-off build of run 26.
+
+Release 2.2 in the row
+======================
+
+Release 2.2 keeps release 2.1's RTL, function, ports, die (2,173.16 x 1,086.58 um) and every pin
+at its place, layer and size. ``make r22-views`` holds its abstract to ``views/2.0/attock_pic.lef``
+by geometry (117 pins, the ten ring pairs and the obstructions), as release 2.1's is held, so an
+instance of release 2.2 takes the place of a release 2.1 (or 2.0) instance in the row with no
+change to the row, the chip's grid or its routing. Its views are in ``views/2.2/``, and its
+hand-off GDS carries the fill. Its timing, models and row figures are given in the release notes
+and in run 27's record.
+
+Spare cells
+===========
+
+Release 2.2 holds 45 islands of spare cells, 675 spare cells and 270 tie cells in all, 2.0% of
+the 33,781 logic cells (2.7% with the ties). Each island has two inverters, two NAND2, two NOR2,
+one each of AND2, OR2, XOR2, MUX2, A21OI, O21AI and a buffer, and two scan flops with reset
+(``sg13g2_sdfrbpq_1``), all at the smallest drive, with every input tied to the island's own
+``sg13g2_tiehi`` and ``sg13g2_tielo`` cells and every output open. A spare flop's clock is tied
+low and its reset high, and it is in no scan chain. Every spare instance and net is named
+``spare_NN_...``, where ``NN`` is the island. A metal change takes a cell from the island nearest
+the logic it fixes, disconnects its inputs from the tie net and wires them and its output on
+metal only.
+
+The map below gives each island's place (the mean of its cells' centres, in um from the block's
+lower left corner) and cells. It is written by ``make r22-spare-map`` (``scripts/spare_map.py``)
+from the routed layout of run 26 and copied here unchanged.
+
+.. table:: Spare islands, places of their cell centres in um
+
+   ============  ======  =====  ===  =====  ====  ====  ===  ====  ====  =====  =====  ===  ====  ====
+   island        x       y      inv  nand2  nor2  and2  or2  xor2  mux2  a21oi  o21ai  buf  flop  ties
+   ============  ======  =====  ===  =====  ====  ====  ===  ====  ====  =====  =====  ===  ====  ====
+   ``spare_00``  160.0   248.9  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_01``  236.3   471.3  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_02``  164.0   833.5  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_03``  455.2   274.8  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_04``  455.5   445.1  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_05``  456.4   705.1  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_06``  801.1   192.0  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_07``  734.3   446.5  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_08``  743.7   707.1  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_09``  810.4   974.8  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_10``  1048.9  188.0  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_11``  1074.6  453.3  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_12``  1056.2  845.2  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_13``  1353.6  179.9  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_14``  1370.4  455.1  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_15``  1389.6  712.5  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_16``  1362.1  930.7  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_17``  1664.5  271.0  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_18``  1665.3  449.5  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_19``  1659.0  719.7  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_20``  1930.0  246.7  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_21``  1877.6  417.5  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_22``  1838.0  744.2  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_23``  2134.0  246.7  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_24``  2113.0  328.8  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_25``  2135.4  837.8  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_26``  184.6   839.2  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_27``  438.4   830.8  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_28``  607.8   832.8  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_29``  1606.4  832.8  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_30``  1768.8  838.2  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_31``  2007.8  838.2  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_32``  125.6   247.9  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_33``  343.7   243.1  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_34``  574.7   246.5  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_35``  1602.1  246.3  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_36``  1833.4  247.4  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_37``  2050.4  246.0  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_38``  13.4    562.2  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_39``  2072.2  562.4  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_40``  999.7   37.5   2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_41``  940.6   579.5  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_42``  1276.9  573.0  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_43``  1207.6  323.4  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_44``  907.1   327.3  2    2      2     1     1    1     1     1      1      1    2     6
+   ============  ======  =====  ===  =====  ====  ====  ===  ====  ====  =====  =====  ===  ====  ====
+
+From the routed layout, every logic cell lies within 269.5 um (Manhattan) of a spare cell of each
+kind, against the limit of 300 um. The farthest cell for each kind:
+
+.. table:: Largest Manhattan distance from a logic cell to a spare cell of each kind (limit 300 um)
+
+   =====  ====================  =======  =============  =====================================  ============  ==============
+   kind   cell                  islands  distance (um)  from                                   at (um)       nearest island
+   =====  ====================  =======  =============  =====================================  ============  ==============
+   inv    ``sg13g2_inv_1``      45       261.8          ``u_lane[1]._6814_``                   1532.4 584.0  ``spare_42``
+   nand2  ``sg13g2_nand2_1``    45       261.6          ``u_pass.remaining[0]$_DFFE_PN0P_``    602.2 576.4   ``spare_28``
+   nor2   ``sg13g2_nor2_1``     45       264.7          ``u_pass.remaining[0]$_DFFE_PN0P_``    602.2 576.4   ``spare_05``
+   and2   ``sg13g2_and2_1``     45       269.5          ``u_lane[1]._6813_``                   1529.5 580.2  ``spare_19``
+   or2    ``sg13g2_or2_1``      45       266.6          ``u_pass.remaining[4]$_DFFE_PN0P_``    590.6 580.2   ``spare_04``
+   xor2   ``sg13g2_xor2_1``     45       265.6          ``rebuffer4597``                       1524.7 584.0  ``spare_15``
+   mux2   ``sg13g2_mux2_1``     45       262.2          ``u_pass.remaining[2]$_DFFE_PN0P_``    590.2 584.0   ``spare_04``
+   a21oi  ``sg13g2_a21oi_1``    45       263.4          ``rebuffer8473``                       1527.6 580.2  ``spare_42``
+   o21ai  ``sg13g2_o21ai_1``    45       264.7          ``u_lane[1]._6812_``                   1531.9 580.2  ``spare_19``
+   buf    ``sg13g2_buf_1``      45       268.4          ``u_regs.windows[9]$_DFFE_PN0P_``      588.7 572.7   ``spare_07``
+   flop   ``sg13g2_sdfrbpq_1``  45       254.1          ``u_lane[0].complex_q[13]$_DFFE_PP_``  1516.1 568.9  ``spare_18``
+   =====  ====================  =======  =============  =====================================  ============  ==============
+
+The own check ``spare-map`` computes these distances and fails if any exceeds 300 um, if an
+island lacks part of its mix, or if the layout can't be read. With the island at the ring's west
+end (``spare_38``) taken out of the layout, it fails at 336.9 um, which the fault table of release
+2.2 plants in every sign-off run. The spare flops count as ungated, so the gated-flop share is
+90.3% (3,786 of 4,193 flops) against release 2.1's 92.3%. At most six more islands would keep it
+at 90% or above.
+
+Fill and density
+================
+
+The fill stage (``make r22-fill``, ``flow/fill.py`` in release 2.2's copy) adds fill to the top
+cell of the final GDS, on the kit's fill datatypes, and the hand-off GDS is that one:
+
+=========  ==============  =======  =============================================================
+layer      fill (um2)      shapes   shapes and spacing
+=========  ==============  =======  =============================================================
+Activ      37,118          3,909    3.4 x 3.4 um down to 1.4 x 1.4 um, off every cell and macro
+GatPoly    none            --       the cells and macros give 23.7% against the 15% minimum
+Metal1     332,330         33,233   5 x 2 um, 0.42 um from every wire, off the macros
+Metal2     451,335         65,556   5 x 2 um down to 1 x 1 um, as Metal1
+Metal3     433,600         60,909   as Metal2
+Metal4     498,500         62,177   as Metal2
+Metal5     735,290         73,529   5 x 2 um, 0.42 um from every wire, also over the macros
+TopMetal1  647,450         12,949   5 x 10 um, 3.0 um from the straps and pins
+TopMetal2  none            --       kept free for the chip
+=========  ==============  =======  =============================================================
+
+Fill keeps 2.1 um from the clock nets and the macros' read-data, address and clock nets on their
+own layer, and 1.0 um off their footprint on the layers above and below, because these nets
+carry the block's smallest margins. Fill keeps at least half a fill spacing from the die edge and
+stays clear of every pin, so abutted instances meet the spacing rules across the join. All fill
+is floating. The fill stage fails if any two fill shapes of a layer come closer than the deck's
+fill space (0.42 um, 3.0 um on TopMetal1).
+
+Density of the GDS with its fill (``make r22-density``, ``scripts/density.py``, on the fill of
+the release commit), in percent, against the kit's rules. The kit's density rules themselves run in sign-off's density
+variant ``attock_pic_137m_base_density`` on the same GDS:
+
+=========  ======  ==============  ================  =================  ==============  =======
+layer      global  global limits   lowest window     highest window     window limits   verdict
+=========  ======  ==============  ================  =================  ==============  =======
+Activ      35.51   35.00 to 55.00  34.81 at 0,0      35.83 at 1200,0    25.00 to 65.00  pass
+GatPoly    23.72   at least 15.00  22.64 at 800,287  25.65 at 0,287     -               pass
+Metal1     40.70   35.00 to 60.00  38.33 at 800,287  43.27 at 0,0       25.00 to 75.00  pass
+Metal2     35.74   35.00 to 60.00  31.58 at 800,0    36.66 at 0,287     25.00 to 75.00  pass
+Metal3     37.75   35.00 to 60.00  32.70 at 800,0    37.98 at 0,287     25.00 to 75.00  pass
+Metal4     39.40   35.00 to 60.00  34.22 at 400,0    39.42 at 1373,287  25.00 to 75.00  pass
+Metal5     37.40   35.00 to 60.00  30.79 at 800,0    37.27 at 1373,0    25.00 to 75.00  pass
+TopMetal1  37.97   25.00 to 70.00  35.37 at 400,0    38.74 at 1373,0    -               pass
+TopMetal2  0.00    25.00 to 70.00  0.00 at 0,0       0.00 at 0,0        -               below
+=========  ======  ==============  ================  =================  ==============  =======
+
+Before fill the same GDS had 33.9% Activ, 26.6% Metal1, 16.6 to 19.4% on Metal2 to Metal4, 6.3%
+Metal5 and 10.6% TopMetal1.
+
+The chip and TopMetal2
+======================
+
+The block draws nothing on TopMetal2, so its global TopMetal2 density is 0% against the kit's 25%
+to 70%, the one density rule it can't meet on its own. In the density variant this rule is the one
+pending row. The chip must meet it over the row with its own TopMetal2 routing, supply straps and
+fill, which it may place anywhere over the block, since the abstract leaves TopMetal2 free. The
+chip's density run then covers TopMetal2 over the whole die, the block's area included.
+
+Metal-only changes on release 2.2
+=================================
+
+A change after the base layers are made follows release 2.2's layout and changes metal only:
+
+* Every base layer stays as it is: the cells and their places, the spare islands, the filler
+  cells and the Activ fill. Only Metal1 to TopMetal1 and their vias change.
+* The change takes spare cells from the map above, disconnects their inputs from the island's tie
+  nets, and routes them on metal as an ECO stage on release 2.2's routed database, with only the
+  changed nets routed again.
+* The fill stage runs again on the metal layers the change touched, keeping the Activ fill of
+  release 2.2's GDS, for example ``make r22-fill FILL_FLAGS='-rd layers="Metal2 Metal3" -rd
+  keep=GDS'``. The density variant and the whole sign-off then run on the new GDS.

@@ -1030,3 +1030,80 @@ total           30,352       30,033       491,385         466,680
 
 The lanes lost 480 flops and their multipliers' registers but kept nearly their cell count,
 because the one-stage product is built as a faster tree. Their area fell by 9.6%.
+
+Tape-out base (release 2.2)
+===========================
+
+Release 2.2 is release 2.1 made ready for mask: the same RTL, function, die, pins and abstract
+geometry, with spare cells for later metal fixes and fill for the kit's density rules. Every
+target of release 2.1 holds unchanged. The release after it changes metal only, so whatever
+release 2.2 puts in the base layers (the cells and their places, the spare islands, Activ fill)
+is what that change will have to work with.
+
+Spare cells
+-----------
+
+A bug found once the base layers are made can be fixed only by rewiring cells that are already
+there. We place islands of spare cells over the logic, each with a small mix that covers most
+one-gate fixes and a pair of flops for a missing register:
+
+==============  =======  ================================================
+kind            count    cell
+==============  =======  ================================================
+inverter        2        ``sg13g2_inv_1``
+NAND2, NOR2     2 each   ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+AND2, OR2       1 each   ``sg13g2_and2_1``, ``sg13g2_or2_1``
+XOR2, MUX2      1 each   ``sg13g2_xor2_1``, ``sg13g2_mux2_1``
+A21OI, O21AI    1 each   ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+buffer          1        ``sg13g2_buf_1``
+scan flop       2        ``sg13g2_sdfrbpq_1``, with reset
+tie cells       6        ``sg13g2_tiehi`` and ``sg13g2_tielo`` of the island
+==============  =======  ================================================
+
+Every input is tied to the island's own tie cells (the flops' resets high, every other input low,
+their clocks too) and every output is open. Six ties an island keep each tie net within the
+library's fanout limit of 8. The islands are inserted by a layout stage of their own after scan
+stitching and before the clock tree, under the name prefix ``spare_``, so the placed netlist that
+the landing check proves equal to the RTL never holds them and the scan chains never pass
+through them. The spare flops therefore stay out of the chains, and the clock tree does not see
+them. They count as ungated flops in the gated-flop share, which must stay at 90% or more.
+
+Islands go on a coverage grid first: one in every 300 um square of the die that holds logic, at
+its cells' centroid. Separate groups of logic then get islands of their own, which gives each sum
+port's strip along its macro three, one each to the ring's west and east ends and one to the
+finger link (DR-34). The rest follow the cell count of the lane band and the estimator until the
+spares reach about 2% of the placed cells. Every logic cell must lie within 300 um (Manhattan) of
+an island that holds each kind of spare cell, so that a fix never needs a long wire.
+
+Fill and density
+----------------
+
+The kit's density rules cover Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2, globally
+and in every 800 um window. A fill stage after the final one adds fill shapes to the top cell of
+the final GDS, in tiles, on the kit's fill layers:
+
+* Activ fill goes only where no cell or macro is (halos, channels, the core margin), because the
+  filler cells in the rows carry their own Activ and GatPoly.
+* GatPoly takes no fill, since the cells and macros alone give more than its 15% global minimum.
+* Metal1 to Metal5 and TopMetal1 fill keeps the kit's fill spacing from every wire, via and pin,
+  stays out of the macros on the layers they draw themselves, and keeps a wider spacing from the
+  clock nets and the macros' read-data and address nets, which carry the block's smallest
+  margins.
+* Fill keeps at least half a fill spacing from the die edge, so that abutted instances meet the
+  spacing rules across the join, and it is floating.
+* TopMetal2 gets nothing. It is kept free for the chip's routing over the row (Power grid and IR
+  drop), so the block's global TopMetal2 density is 0% against the kit's 25%, and the chip's
+  routing and fill over the row must meet that rule.
+
+The kit's density rules cannot be waived, and a pending row would keep the release configuration
+from SIGNOFF PASS. So the density rules run in a variant of the release configuration, on the
+same final GDS, whose one pending row is TopMetal2's global rule (DR-32). Every other density
+rule must pass there.
+
+Fill adds coupling capacitance that sign-off's extraction of the database does not see, because
+the fill lives in the GDS alone. The wider spacing keeps the fill's share on the critical nets
+small, and the run record bounds its effect on the macro reads, the macro leads and fast-corner
+hold.
+
+A metal-only change on this base keeps every base layer as it is and runs the fill stage again on
+the changed metal layers alone, keeping the Activ fill of release 2.2's GDS.

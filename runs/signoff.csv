@@ -47,6 +47,56 @@ attock_pic_137m,synth_cells,30352
 attock_pic_137m,timed_endpoints,22947
 attock_pic_137m,window_cycles_per_pass,2063.67
 attock_pic_137m,wire_length_um,1.78734e+06
+attock_pic_137m_base,bench_beats_compared,6144
+attock_pic_137m_base,bench_frames_checked,33
+attock_pic_137m_base,bench_idle_end_ns,220007
+attock_pic_137m_base,bench_idle_start_ns,202569
+attock_pic_137m_base,bench_lanes,5
+attock_pic_137m_base,bench_load_end_ns,199034
+attock_pic_137m_base,bench_load_start_ns,154057
+attock_pic_137m_base,bench_window_cycles,6190
+attock_pic_137m_base,bench_window_passes,3
+attock_pic_137m_base,bench_windows_checked,3
+attock_pic_137m_base,cell_area_um2,571776
+attock_pic_137m_base,core_area_um2,2.32189e+06
+attock_pic_137m_base,die_area_um2,2.36131e+06
+attock_pic_137m_base,energy_per_cycle_pj,162.766
+attock_pic_137m_base,excepted_endpoints,421
+attock_pic_137m_base,exceptions,15
+attock_pic_137m_base,hold_slack_ns,0.048191
+attock_pic_137m_base,max_delays_ns,30.532
+attock_pic_137m_base,period_ns,7.266
+attock_pic_137m_base,power_mw,22.401
+attock_pic_137m_base,setup_slack_ns,0.066538
+attock_pic_137m_base,synth_cells,30033
+attock_pic_137m_base,timed_endpoints,20609
+attock_pic_137m_base,window_cycles_per_pass,2063.33
+attock_pic_137m_base,wire_length_um,1.65571e+06
+attock_pic_137m_base_density,bench_beats_compared,6144
+attock_pic_137m_base_density,bench_frames_checked,33
+attock_pic_137m_base_density,bench_idle_end_ns,220007
+attock_pic_137m_base_density,bench_idle_start_ns,202569
+attock_pic_137m_base_density,bench_lanes,5
+attock_pic_137m_base_density,bench_load_end_ns,199034
+attock_pic_137m_base_density,bench_load_start_ns,154057
+attock_pic_137m_base_density,bench_window_cycles,6190
+attock_pic_137m_base_density,bench_window_passes,3
+attock_pic_137m_base_density,bench_windows_checked,3
+attock_pic_137m_base_density,cell_area_um2,571776
+attock_pic_137m_base_density,core_area_um2,2.32189e+06
+attock_pic_137m_base_density,die_area_um2,2.36131e+06
+attock_pic_137m_base_density,energy_per_cycle_pj,162.766
+attock_pic_137m_base_density,excepted_endpoints,421
+attock_pic_137m_base_density,exceptions,15
+attock_pic_137m_base_density,hold_slack_ns,0.048191
+attock_pic_137m_base_density,max_delays_ns,30.532
+attock_pic_137m_base_density,period_ns,7.266
+attock_pic_137m_base_density,power_mw,22.401
+attock_pic_137m_base_density,setup_slack_ns,0.066538
+attock_pic_137m_base_density,synth_cells,30033
+attock_pic_137m_base_density,timed_endpoints,20609
+attock_pic_137m_base_density,window_cycles_per_pass,2063.33
+attock_pic_137m_base_density,wire_length_um,1.65571e+06
 attock_pic_137m_lp,bench_beats_compared,6144
 attock_pic_137m_lp,bench_frames_checked,33
 attock_pic_137m_lp,bench_idle_end_ns,220007
