@@ -120,6 +120,7 @@ include tools/power.mk
 include tools/handoff.mk
 include tools/model_power.mk
 include tools/reports.mk
+include tools/fill_timing.mk
 
 # stages
 synth: $(SYNTH_NETLIST) cells
