@@ -26,7 +26,9 @@ rebuilt all three layouts from an empty build folder; its row gives release 2.0'
 layouts, run 22 took one of them through the whole sign-off, run 23 signed off the layout of
 ``views/2.1``, and run 24, the release run of all four releases, rebuilt every layout from an
 empty build folder. Run 25 rebuilt releases 2.0 and 2.1 with the Makefile's one recipe for the
-releases' copies and found their views and layout views unchanged.
+releases' copies and found their views and layout views unchanged. Run 26 took release 2.2, the
+tape-out base with spare islands and fill, through its whole sign-off and its density variant,
+and run 27, the release run of all five releases, rebuilt every layout from an empty build folder.
 
 ===  =======  =======  =========  ========  ========  =========  ========  ===  ===============  =====  ================================
 run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  cell area (um2)  util.  record
@@ -56,6 +58,8 @@ run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  
 23   7f08476  5        sign-off   +0.053    0         +0.088     1 edge    0    559,456          56.9%  `23-r21-signoff.rst`_
 24   4b5d50b  5        release    +0.053    0         +0.088     1 edge    0    559,456          56.9%  `24-release-2.1.rst`_
 25   8a709d2  5        rebuild    --        --        --         --        --   see record       --     `25-one-recipe.rst`_
+26   998c7cf  5        sign-off   +0.067    0         +0.048     0 edges   0    571,776          57.4%  `26-r22-record.rst`_
+27   0d2285f  5        release    +0.067    0         +0.048     0 edges   0    571,776          57.4%  `27-release-2.2.rst`_
 ===  =======  =======  =========  ========  ========  =========  ========  ===  ===============  =====  ================================
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
@@ -83,3 +87,5 @@ run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  
 .. _23-r21-signoff.rst: 23-r21-signoff.rst
 .. _24-release-2.1.rst: 24-release-2.1.rst
 .. _25-one-recipe.rst: 25-one-recipe.rst
+.. _26-r22-record.rst: 26-r22-record.rst
+.. _27-release-2.2.rst: 27-release-2.2.rst
