@@ -2,6 +2,95 @@
 Attock-PIC release notes
 ========================
 
+Release 2.2
+===========
+
+Release 2.2 is the tape-out base of the 137.63 MHz grade: release 2.1 with 45 islands of spare
+cells and metal fill, a drop-in replacement for release 2.1 with the same RTL, function, die,
+pins and abstract geometry. The spares let a bug found after the base layers are made be fixed
+in metal, and the fill brings every density rule of the kit on the layers the block owns over
+its limit. The next release is meant to be a metal-only change on this base. Release 2.2 builds
+from its own copy of release 2.1's sources with ``release2/tapeout-base.patch`` on top
+(``make r22-tree``), and releases 1.0 to 2.1 keep their layouts and views, which their sign-off
+targets now hold to the sums of their release runs.
+
+The islands are inserted by a layout stage of their own between scan stitching and the clock
+tree (DR-33), first on a 300 um grid and in each separate group of logic, then by cell count
+(DR-34). The fill is added to the top cell of the final GDS by a stage after the final one. The
+kit's density rules run in a variant of the configuration on the same GDS, whose one pending row
+is TopMetal2's global rule (DR-32).
+
+The layout figures come from run 26 (``runs/26-r22-record.rst``), whose sign-off failed only on
+fill-to-fill spaces that the release commit mends. The release run, run 27
+(``runs/27-release-2.2.rst``), signed off release 2.2 and the four earlier releases from an empty
+build folder on the release commit.
+
+Changes from release 2.1
+------------------------
+
+==================================  ===============================  ===============================
+item                                release 2.1                      release 2.2
+==================================  ===============================  ===============================
+spare cells                         none                             45 islands, 675 cells and 270
+                                                                     ties, within 269.5 um of every
+                                                                     logic cell
+fill                                none                             Activ, Metal1 to Metal5 and
+                                                                     TopMetal1, in the GDS
+density rules                       not run                          pass but TopMetal2's global
+                                                                     rule (the chip's)
+cells placed                        34,615                           35,334
+flops, gated share                  4,103, 92.3%                     4,193, 90.3%
+workload energy a cycle             161.62 pJ                        162.77 pJ
+setup / hold func, slow             +0.053 / +0.275 ns               +0.067 / +0.170 ns
+hold func and shift, fast           +0.088 / +0.117 ns               +0.048 / +0.048 ns
+macro leads (sign-off's slow)       0.414 to 0.431 ns                0.407 to 0.430 ns
+die and pins                        2,173.16 x 1,086.58 um           the same, held by the abstract
+                                                                     check against ``views/2.0``
+views                               ``views/2.1/``                   ``views/2.2/``
+sign-off configuration              ``attock_pic_137m_lp``           ``attock_pic_137m_base``, and
+                                                                     ``attock_pic_137m_base_density``
+==================================  ===============================  ===============================
+
+Contents
+--------
+
+========================  ==========================================================================
+item                      where
+========================  ==========================================================================
+plan and reviews          the specification (Tape-out base), the design review (DR-32 to DR-34)
+RTL, constraints, flow    ``release2/tapeout-base.patch`` on release 2.1's sources, applied by
+                          ``make r22-tree`` to ``build/r22/tree``; the RTL is release 2.1's
+spare map and fill        the integration notes (Spare cells, Fill and density, Metal-only changes
+                          on release 2.2); ``make r22-spare-map``, ``make r22-density``
+abstract and models       ``views/2.2/``: the abstract, the functional models with power and the
+                          shift models at three corners
+hand-off folder           ``make r22-handoff``: GDS with fill, routed netlist with spares, SPEF of
+                          each corner, SDC of each mode, the views above and a manifest
+power report              ``make r22-power-units``, by unit and group beside release 2.1's
+sign-off configurations   ``signoff/attock_pic_137m_base.toml`` with the locked limits,
+                          ``signoff/r22_handoff.toml`` and ``signoff/r22_faults.toml``, and the
+                          density variant ``signoff/attock_pic_137m_base_density.toml``
+========================  ==========================================================================
+
+Open items
+----------
+
+* TopMetal2's global density (TM2.c) is the chip's to meet over the row. It is the density
+  variant's pending row.
+* The fill's coupling is not in sign-off's extraction, which reads the DEF. Its effect is bounded
+  by an extraction with the fill held at ground (run 26's record).
+* Hold at the fast corner fell from +0.088 to +0.048 ns in both modes, and the gated-flop share
+  from 92.3% to 90.3%, which leaves room for six more islands.
+* The same 11 register buses as release 2.1 stand over the stage budget's 5.25 ns line at
+  placement (``tb/pending``), each meeting the period.
+* The fill stage's metal-only mode (``layers=`` with ``keep=``) refused the release's own Activ
+  fill where it abuts a cell outline. It was mended after the release commit (1d857c3), and it
+  then gives the release's fill back on every layer. The release's fill itself is unchanged.
+* The spare cells are all of the smallest drive, and a fix that needs a stronger cell must use a
+  buffer or two spares in parallel.
+* As for release 2.1: a scan ATPG pattern set, an at-speed capture view, the two mutant
+  survivors that only unit benches reach, and sign-off's RTL equivalence leaving ``scan_out`` out.
+
 Release 2.1
 ===========
 
