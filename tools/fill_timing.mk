@@ -1,22 +1,18 @@
 # The fill's effect on timing (release 2.2): the final DEF extracted with the kit's rules without
-# and with its metal fill held at ground, then timed with fill on every net, on none and on chosen
-# classes of nets, at the slow and fast corners. A grounded fill adds at least what a floating one
-# does, so each figure bounds the fill's cost.
+# and with the fill stage's metal fill held at ground, then timed with fill on every net, on none
+# and on chosen classes of nets, at the slow and fast corners. A grounded fill adds at least what a
+# floating one does, so each figure bounds the fill's cost.
 FILL_TIMING := $(FLOW)/fill_timing
 FILL_MIXES := none all data tree data,macro-clocks tree,macro-clocks
 
 .PHONY: fill-timing
-fill-timing: $(FLOW)/final.def $(FLOW)/final.gds flow/fill.py flow/fill_parasitics.tcl flow/fill_timing.tcl \
+fill-timing: $(FLOW)/final.def $(FLOW)/fill_boxes.txt flow/fill_parasitics.tcl flow/fill_timing.tcl \
         scripts/fill_spef.py handoff/scale_spef.py
 	rm -rf $(FILL_TIMING)
 	mkdir -p $(FILL_TIMING)
-	klayout -zz -r flow/fill.py -rd input=$(FLOW)/final.gds -rd design=$(FLOW)/final.def \
-	    -rd layer_map=$(PLATFORM)/sg13g2.map -rd lef_files="$(PLATFORM)/lef/sg13g2_tech.lef $(CELL_LEFS)" \
-	    -rd top=$(TOP) -rd output=$(FILL_TIMING)/fill.gds -rd boxes=$(FILL_TIMING)/fill_boxes.txt \
-	    > $(FILL_TIMING)/fill.log 2>&1 || { status=$$?; $(call tool_failed,klayout,$(FILL_TIMING)/fill.log); }
 	DEF=$(FLOW)/final.def SPEF=$(FILL_TIMING)/mix_none.spef FILL_BOXES= openroad -exit flow/fill_parasitics.tcl \
 	    > $(FILL_TIMING)/without.log 2>&1 || { status=$$?; $(call tool_failed,openroad,$(FILL_TIMING)/without.log); }
-	DEF=$(FLOW)/final.def SPEF=$(FILL_TIMING)/mix_all.spef FILL_BOXES=$(FILL_TIMING)/fill_boxes.txt \
+	DEF=$(FLOW)/final.def SPEF=$(FILL_TIMING)/mix_all.spef FILL_BOXES=$(FLOW)/fill_boxes.txt \
 	    openroad -exit flow/fill_parasitics.tcl > $(FILL_TIMING)/with.log 2>&1 \
 	    || { status=$$?; $(call tool_failed,openroad,$(FILL_TIMING)/with.log); }
 	python3 scripts/fill_spef.py $(FILL_TIMING)/mix_none.spef $(FILL_TIMING)/mix_all.spef --def $(FLOW)/final.def \
