@@ -164,14 +164,16 @@ $(FLOW)/final.gds: $(FLOW)/gds.hash | $(FLOW)/final.odb
 	grep '^merge_gds:' $(FLOW)/logs/gds.log
 
 # Fill of a release with a fill stage (FILL_STAGE=1 in its release.mk): the final GDS with fill shapes
-# added in its top cell. After a metal-only change, FILL_FLAGS='-rd layers="Metal2 Metal3" -rd
-# keep=GDS' fills the changed layers again and keeps the base layers' fill of an earlier GDS.
+# added in its top cell, and the metal fill's boxes, which the fill's timing bound extracts. After a
+# metal-only change, FILL_FLAGS='-rd layers="Metal2 Metal3" -rd keep=GDS' fills the changed layers
+# again and keeps the base layers' fill of an earlier GDS.
 $(FLOW)/fill.hash: $(FLOW)/gds.hash FORCE
 	$(call stamp,$< flow/fill.py)
-$(FLOW)/fill.gds: $(FLOW)/fill.hash | $(FLOW)/final.gds
+$(FLOW)/fill.gds $(FLOW)/fill_boxes.txt &: $(FLOW)/fill.hash | $(FLOW)/final.gds
 	klayout -zz -r flow/fill.py -rd input=$(FLOW)/final.gds -rd design=$(FLOW)/final.def \
 	    -rd layer_map=$(PLATFORM)/sg13g2.map -rd lef_files="$(PLATFORM)/lef/sg13g2_tech.lef $(CELL_LEFS)" \
-	    -rd top=$(TOP) -rd output=$@ $(FILL_FLAGS) > $(FLOW)/logs/fill.log 2>&1 \
+	    -rd top=$(TOP) -rd output=$(FLOW)/fill.gds -rd boxes=$(FLOW)/fill_boxes.txt $(FILL_FLAGS) \
+	    > $(FLOW)/logs/fill.log 2>&1 \
 	    || { status=$$?; $(call tool_failed,klayout,$(FLOW)/logs/fill.log); }
 	grep '^fill:' $(FLOW)/logs/fill.log
 
