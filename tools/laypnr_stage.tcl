@@ -18,7 +18,17 @@ check_run -allow CTS-9354
 # preference, and the block's currents are far below the limits.
 check_run -allow DRT-9890
 
-# Ends the stage with its summary and with laypnr's own checks of what the stage has built.
+# The scratch layout of a metal-only change leaves the old pins of the nets that branch on no net,
+# since those nets' wire is held there as special wire of a net of its own, and it is routed without
+# timing, so it reads no wire values.
+if {$::env(STAGE) eq "eco2_route"} {
+    check_run -allow STA-9701
+    check_run -allow LPN-0082
+}
+
+# Ends the stage with its summary and with laypnr's own checks of what the stage has built. The
+# first two steps of a metal-only change leave nets unrouted on purpose (the edits) or hold most
+# wire as special wire (the scratch layout), so only its last step is checked.
 proc stage_done {summary} {
     set checks [dict get {
         floorplan {} scan_swap {} power_grid {} place placement scan_stitch placement spares placement
@@ -27,6 +37,7 @@ proc stage_done {summary} {
         recover {placement routed route_violations antennas}
         eco {placement routed route_violations antennas}
         eco1 {placement routed route_violations antennas}
+        eco2_edit {} eco2_route {} eco2 {placement routed route_violations antennas}
         final {placement clocked routed route_violations antennas}
         stage_budget {}
         macro_leads {}

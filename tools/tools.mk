@@ -68,9 +68,27 @@ $(FLOW)/recover.odb: $(FLOW)/recover.hash | $(FLOW)/route.odb
 	$(call LAYOUT,recover)
 	grep -E '^recover:' $(FLOW)/logs/recover.log
 
+ifeq ($(METAL_ECO),)
 $(FLOW)/eco.odb: $(FLOW)/eco.hash | $(FLOW)/$(ECO_START).odb
 	$(call LAYOUT,eco)
 	grep -E '^eco:' $(FLOW)/logs/eco.log
+else
+# A metal-only change in three laypnr steps: the netlist edits on the release's database, the
+# change's nets routed in a scratch layout that holds every other wire as fixed special wire, and
+# the spliced DEF read, checked and timed. Python writes the scratch layout and the splice.
+METAL_ECO_WORK := $(FLOW)/$(METAL_ECO)
+$(FLOW)/eco.odb: $(FLOW)/eco.hash | $(METAL_ECO_BASE)/final.odb $(SYNTH_NETLIST)
+	mkdir -p $(METAL_ECO_WORK)
+	$(call LAYOUT,$(METAL_ECO)_edit,START_DB=$(METAL_ECO_BASE)/final.odb)
+	grep -E '^$(METAL_ECO)_(plan|edit|cones):' $(FLOW)/logs/$(METAL_ECO)_edit.log
+	python3 scripts/$(METAL_ECO)_scratch.py hold $(METAL_ECO_WORK)/edited.def --route $(METAL_ECO_WORK)/route.txt \
+	    --taps $(METAL_ECO_WORK)/taps.txt --out $(METAL_ECO_WORK)/scratch.def
+	$(call LAYOUT,$(METAL_ECO)_route)
+	python3 scripts/$(METAL_ECO)_scratch.py splice $(METAL_ECO_WORK)/edited.def $(METAL_ECO_WORK)/scratch_routed.def \
+	    --route $(METAL_ECO_WORK)/route.txt --taps $(METAL_ECO_WORK)/taps.txt --out $(METAL_ECO_WORK)/spliced.def
+	$(call LAYOUT,$(METAL_ECO),START_DB=$(METAL_ECO_BASE)/final.odb)
+	grep -E '^$(METAL_ECO)(_wires)?:' $(FLOW)/logs/$(METAL_ECO).log
+endif
 else
 # An engineering change starts from the routed database of release 1.0 and writes the stage
 # database (eco) that the final stage reads.
@@ -79,14 +97,15 @@ $(FLOW)/eco.odb: $(FLOW)/eco.hash | $(RELEASE_FLOW)/final.odb $(SYNTH_NETLIST)
 	grep -E '^$(ECO):' $(FLOW)/logs/$(ECO).log
 endif
 
+# After a metal-only change the final stage's spare census counts the cells that it used.
 $(FLOW)/final.odb: $(FLOW)/final.hash | $(FLOW)/eco.odb
-	$(call LAYOUT,final)
+	$(call LAYOUT,final,$(if $(METAL_ECO),SPARE_USED=$(FLOW)/$(METAL_ECO)_used.txt))
 	grep -E '^final:' $(FLOW)/logs/final.log
 
 # Scan shift of a netlist with the kit's cell models, the stitched one unless another is named, and
 # the final one of an engineering change, which has no stitching stage of its own. The memories'
 # specify blocks stay out, as in the other netlist checks.
-SCAN_NETLIST ?= $(if $(ECO),$(FLOW)/final.v,$(FLOW)/scan_stitch.v)
+SCAN_NETLIST ?= $(if $(ECO)$(METAL_ECO),$(FLOW)/final.v,$(FLOW)/scan_stitch.v)
 SCAN_LENGTHS ?= $(FLOW)/scan_lengths.mem
 
 scan-shift: $(SCAN_NETLIST) $(SCAN_LENGTHS)
@@ -100,11 +119,12 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_LENGTHS)
 
 EQCHECK_LIBS = $(shell printf "'%s', " $(realpath $(STDCELL_LIB) $(MACRO_LIBS)) | sed 's/, $$//')
 
-# Equivalence of a netlist with the RTL: the placed one, or the final one of an engineering change.
+# Equivalence of a netlist with the RTL: the placed one, or the final one of an engineering change
+# or a metal-only one.
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder
 # with the inputs one below. The scan outputs are taken off both sides and scan_en is held low,
 # since the RTL has no chains.
-equivalence: $(FLOW)/eqcheck/$(if $(ECO),final,place).pass
+equivalence: $(FLOW)/eqcheck/$(if $(ECO)$(METAL_ECO),final,place).pass
 equivalence-synth: $(FLOW)/eqcheck/synth.pass
 
 $(FLOW)/eqcheck/%.pass: $(FLOW)/%.v tools/eqcheck.yaml tools/drop_ports.py $(SYNTH_NETLIST)
