@@ -101,8 +101,18 @@ $(FLOW)/route.hash: $(FLOW)/global_route.hash FORCE
 	$(call stamp,$< flow/route.tcl $(LAYOUT_COMMON))
 $(FLOW)/recover.hash: $(FLOW)/route.hash FORCE
 	$(call stamp,$< flow/recover.tcl flow/measure.tcl handoff/scale_spef.py $(LAYOUT_COMMON))
+ifeq ($(METAL_ECO),)
 $(FLOW)/eco.hash: $(FLOW)/$(ECO_START).hash FORCE
 	$(call stamp,$< flow/eco.tcl flow/measure.tcl handoff/scale_spef.py $(LAYOUT_COMMON))
+else
+# A metal-only change (METAL_ECO names its scripts, in a release.mk that also names the routed
+# release it changes, METAL_ECO_BASE) starts from that release's final database, and its steps
+# are given the patched RTL's netlist too, which they compare with the release's.
+METAL_ECO_INPUTS = $(wildcard flow/$(METAL_ECO)*.tcl flow/$(METAL_ECO)_change.txt scripts/$(METAL_ECO)_*.py) \
+    scripts/check_floorplan.py scripts/spare_map.py flow/measure.tcl handoff/scale_spef.py
+$(FLOW)/eco.hash: $(METAL_ECO_BASE)/final.hash $(FLOW)/synth.hash FORCE
+	$(call stamp,$(METAL_ECO_BASE)/final.hash $(FLOW)/synth.hash $(METAL_ECO_INPUTS) $(LAYOUT_COMMON))
+endif
 else
 # The change's stage is given the resynthesized netlist too, so a change of the patched RTL reruns it.
 $(FLOW)/eco.hash: $(RELEASE_FLOW)/final.hash $(FLOW)/synth.hash FORCE
@@ -166,9 +176,13 @@ $(FLOW)/final.gds: $(FLOW)/gds.hash | $(FLOW)/final.odb
 # Fill of a release with a fill stage (FILL_STAGE=1 in its release.mk): the final GDS with fill shapes
 # added in its top cell, and the metal fill's boxes, which the fill's timing bound extracts. After a
 # metal-only change, FILL_FLAGS='-rd layers="Metal2 Metal3" -rd keep=GDS' fills the changed layers
-# again and keeps the base layers' fill of an earlier GDS.
+# again and keeps the base layers' fill of an earlier GDS, as the change's own flow does with the
+# layers that its ECO stage lists.
+ifneq ($(METAL_ECO),)
+FILL_FLAGS = -rd layers="$$(cat $(FLOW)/reports/$(METAL_ECO)_layers.txt)" -rd keep=$(realpath $(METAL_ECO_BASE))/fill.gds
+endif
 $(FLOW)/fill.hash: $(FLOW)/gds.hash FORCE
-	$(call stamp,$< flow/fill.py)
+	$(call stamp,$< flow/fill.py $(wildcard scripts/kit_tech.py) $(if $(METAL_ECO),$(METAL_ECO_BASE)/fill.gds))
 $(FLOW)/fill.gds $(FLOW)/fill_boxes.txt &: $(FLOW)/fill.hash | $(FLOW)/final.gds
 	klayout -zz -r flow/fill.py -rd input=$(FLOW)/final.gds -rd design=$(FLOW)/final.def \
 	    -rd layer_map=$(PLATFORM)/sg13g2.map -rd lef_files="$(PLATFORM)/lef/sg13g2_tech.lef $(CELL_LEFS)" \
@@ -192,16 +206,37 @@ ifeq ($(ECO),)
 $(FLOW)/floorplan.def: $(FLOW)/floorplan.odb ;
 $(FLOW)/place.def $(FLOW)/place.v: $(FLOW)/place.odb ;
 $(FLOW)/scan_stitch.def $(FLOW)/scan_stitch.v: $(FLOW)/scan_stitch.odb ;
-$(FLOW)/scan_lengths.mem: $(FLOW)/scan_stitch.odb ;
 $(FLOW)/spares.def $(FLOW)/spares.v: $(FLOW)/spares.odb ;
 
 # constraints and placement against the limits, before routing
 early: $(FLOW)/place.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW)/place.def --out build/signoff/$(TOP).early
 
+ifeq ($(METAL_ECO),)
+$(FLOW)/scan_lengths.mem: $(FLOW)/scan_stitch.odb ;
+
 # placed design and flow settings against the floorplan and scan targets
 FLOORPLAN_CHECK := --floorplan $(FLOW)/floorplan.def --placed $(FLOW)/place.def --stitched $(FLOW)/scan_stitch.def
 check-floorplan: $(FLOW)/place.odb $(FLOW)/scan_stitch.odb
+else
+# A metal-only change has no stitching stage: its chain table is traced from its routed DEF, and
+# its layout is held to the floorplan of the release it changes.
+$(FLOW)/scan_lengths.mem $(FLOW)/scan_chains.txt &: $(FLOW)/final.def scripts/scan_table.py
+	python3 scripts/scan_table.py $< --settings flow/setup.tcl $(addprefix --lef ,$(CELL_LEFS)) \
+	    --chains $(FLOW)/scan_chains.txt --lengths $(FLOW)/scan_lengths.mem
+
+FLOORPLAN_CHECK := --floorplan $(METAL_ECO_BASE)/floorplan.def --placed $(FLOW)/final.def --stitched $(FLOW)/final.def
+check-floorplan: $(FLOW)/final.def
+SPARE_MAP_FLAGS += --used $(FLOW)/$(METAL_ECO)_used.txt
+
+# The masks that the change needs, from a layer-by-layer difference of the two filled GDS files: no
+# layer below Metal1 may differ.
+.PHONY: mask-list
+mask-list: $(FLOW)/fill.gds scripts/mask_list.py
+	@mkdir -p $(FLOW)/reports
+	python3 scripts/mask_list.py $(METAL_ECO_BASE)/fill.gds $< $(MASK_LIST_FLAGS) > $(FLOW)/reports/mask_list.txt; \
+	    status=$$?; cat $(FLOW)/reports/mask_list.txt; exit $$status
+endif
 else
 # No flop is added, so the chains keep the lengths of release 1.0.
 $(FLOW)/scan_lengths.mem: $(RELEASE_FLOW)/scan_lengths.mem
@@ -294,8 +329,8 @@ define release_signoff
 	exit $$status
 endef
 
-# Release 1.0's target runs the sign-offs of releases 1.1, 2.0, 2.1 and 2.2 and release 2.2's density
-# variant beside its own, two at a time unless SIGNOFF_JOBS says otherwise, since one whole sign-off
+# Release 1.0's target runs the sign-offs of releases 1.1, 2.0, 2.1, 2.2 and 2.2.1 and the density
+# variants of 2.2 and 2.2.1 beside its own, two at a time unless SIGNOFF_JOBS says otherwise, since one whole sign-off
 # takes up to 13 GB. Each part's output comes out in one piece when it ends, and every part runs
 # whatever another gives.
 SIGNOFF_JOBS ?= 2
@@ -394,12 +429,12 @@ $(1)-early: $(1)-tree
 $(1)-quick: $(1)-tree
 	signoff run $$($(1)_signoff) --only $$(QUICK_CHECKS) --out build/signoff/$(1)-quick
 
-# judged by release 1.1's top-level testbench and cases, unchanged
+# judged by release 1.1's top-level testbench and cases, unchanged, unless the release changes them
 check-$(1)-bench: $(1)-tree eco1-tree
-	python3 scripts/same_bench.py --reference $$(ECO1_TREE) --copy build/$(1)/tree
+	$$(if $$($(1)_own_bench),@echo "release $$($(1)_version) has a testbench of its own",python3 scripts/same_bench.py --reference $$(ECO1_TREE) --copy build/$(1)/tree)
 
-$(1)-ci: check-$(1)-bench $(1)-quick $(1)-early
-	$$($(1)_MAKE) model-tests unit-benches stage-budget equivalence check-floorplan
+$(1)-ci: check-$(1)-bench $(1)-quick $$(if $$($(1)_own_layout_ci),,$(1)-early)
+	$$($(1)_MAKE) $$(or $$($(1)_ci_checks),model-tests unit-benches stage-budget equivalence check-floorplan)
 
 # Sign-off's slow-corner parasitics of the routed layout, which the macro-lead check and the worst
 # paths read, come from a parasitics-only run made before the whole sign-off. The whole run empties
@@ -421,7 +456,7 @@ $(1)-signoff: $(1)-tree
 	status=0; $$($(1)_MAKE) idle-power POWER_STAGE=final || status=1; \
 	$$($(1)_MAKE) handoff || status=1; \
 	$$(MAKE) --no-print-directory build/$(1)/parasitics/slow_1p08V_125C.spef || status=1; \
-	$$(MAKE) --no-print-directory check-$(1)-bench || status=1; \
+	$$(if $$($(1)_own_bench),,$$(MAKE) --no-print-directory check-$(1)-bench || status=1;) \
 	python3 scripts/fault_inputs.py --present $$($(1)_signoff) > /dev/null || status=1; \
 	signoff run $$($(1)_signoff) --out build/signoff/$(1) $$(SIGNOFF_FLAGS) || status=1; \
 	for check in $$($(1)_own_checks); do $$($(1)_MAKE) $$$$check || status=1; done; \
@@ -538,7 +573,29 @@ r22_power_before := r21
 r22_layout_sums :=
 r22_variants := $(TOP)_137m_base_density
 
-COPY_RELEASES := r2 r21 r22
+# Release 2.2.1, one start strobe per held win_start level, as a metal-only change of release 2.2: its
+# RTL, documents, model and benches are release 2.2's with the patches of eco/eco2-start-level, and
+# its layout is release 2.2's routed database with spare cells wired by metal and vias (METAL_ECO),
+# filled again on the metal layers the change touched. It takes release 2.2's place in the row, so
+# its abstract is held to views/2.0's too, and its mask list to release 2.2's GDS.
+r221_version := 2.2.1
+r221_patches := $(r22_patches) $(sort $(wildcard eco/eco2-start-level/*.patch))
+r221_settings := --setting FULL_VIEW_SET=1 --setting RECOVER_STAGE=1 --setting SPARE_STAGE=1 --setting FILL_STAGE=1 \
+    --setting METAL_ECO=eco2 --setting METAL_ECO_BASE=build/../r22/flow \
+    --setting 'MODEL_POWER_NOTES_SECTION=Power of release 2.2.1'
+r221_signoff := signoff/$(TOP)_137m_eco2.toml
+r221_layout := gds fill
+r221_own_checks := $(r22_own_checks) mask-list
+r221_view_checks := $(r21_lef_unchanged)
+r221_picture := doc/images/attock_pic_137m_eco2_routed.png
+r221_power_before := r22
+r221_layout_sums :=
+r221_variants := $(TOP)_137m_eco2_density
+r221_own_bench := 1
+r221_own_layout_ci := 1
+r221_ci_checks := model-tests unit-benches
+
+COPY_RELEASES := r2 r21 r22 r221
 $(foreach release,$(COPY_RELEASES),$(eval $(call release_copy,$(release))))
 
 # Full-load power by group of releases 1.1 and 2.0, from the idle-power runs on their final layouts
