@@ -229,6 +229,16 @@ FLOORPLAN_CHECK := --floorplan $(METAL_ECO_BASE)/floorplan.def --placed $(FLOW)/
 check-floorplan: $(FLOW)/final.def
 SPARE_MAP_FLAGS += --used $(FLOW)/$(METAL_ECO)_used.txt
 
+# Close-up of the change: the spare cells it used and the wire it added on each metal layer
+.PHONY: change-picture
+change-picture: $(FLOW)/$(METAL_ECO)_change.png
+$(FLOW)/$(METAL_ECO)_change.png: $(FLOW)/final.def $(FLOW)/$(METAL_ECO)_used.txt flow/$(METAL_ECO)_picture.py
+	klayout -zz -r flow/$(METAL_ECO)_picture.py -rd release=$(METAL_ECO_BASE)/final.def -rd design=$< \
+	    -rd lef_files="$(CELL_LEFS)" -rd used=$(FLOW)/$(METAL_ECO)_used.txt \
+	    -rd changed=$(FLOW)/$(METAL_ECO)/changed_nets.txt -rd output=$@ > $(FLOW)/logs/$(METAL_ECO)_picture.log 2>&1 \
+	    || { status=$$?; $(call tool_failed,klayout,$(FLOW)/logs/$(METAL_ECO)_picture.log); }
+	grep '^$(METAL_ECO) picture:' $(FLOW)/logs/$(METAL_ECO)_picture.log
+
 # The masks that the change needs, from a layer-by-layer difference of the two filled GDS files: no
 # layer below Metal1 may differ.
 .PHONY: mask-list
@@ -584,7 +594,7 @@ r221_settings := --setting FULL_VIEW_SET=1 --setting RECOVER_STAGE=1 --setting S
     --setting METAL_ECO=eco2 --setting METAL_ECO_BASE=build/../r22/flow \
     --setting 'MODEL_POWER_NOTES_SECTION=Power of release 2.2.1'
 r221_signoff := signoff/$(TOP)_137m_eco2.toml
-r221_layout := gds fill
+r221_layout := gds fill build/flow/scan_lengths.mem
 r221_own_checks := $(r22_own_checks) mask-list
 r221_view_checks := $(r21_lef_unchanged)
 r221_picture := doc/images/attock_pic_137m_eco2_routed.png

@@ -8,10 +8,11 @@ its failing case. A second review of the plan added DR-13 to DR-16, the review o
 release 1.1 change plan (clearing writes, delivered as an ECO on the routed release 1.0
 database) added DR-17 to DR-20, and the review of the release 2.0 speed-grade plan (137.63 MHz,
 built from a copy of its own) added DR-21 to DR-25, and the review of the release 2.1 plan (the
-speed grade at release 1.1's energy per cycle) added DR-26 to DR-31, and that of release 2.2 (the
-tape-out base) DR-32 to DR-34. Every fix below is part of the specification and the interface
-document, of the ECO's flow and sign-off configuration, or of release 2.0's, 2.1's and 2.2's
-copies of the sources and their flows. Bench runs are named by their ``test=`` argument
+speed grade at release 1.1's energy per cycle) added DR-26 to DR-31, that of release 2.2 (the
+tape-out base) DR-32 to DR-34, and that of release 2.2.1 (one start per held ``win_start`` level,
+as a metal-only change) DR-35 to DR-38. Every fix below is part of the specification and the
+interface document, of the ECO's flow and sign-off configuration, or of release 2.0's, 2.1's,
+2.2's and 2.2.1's copies of the sources and their flows. Bench runs are named by their ``test=`` argument
 (case files in ``tests/cases``), and model tests by their file in ``model/tests``.
 
 .. list-table::
@@ -372,6 +373,53 @@ copies of the sources and their flows. Bench runs are named by their ``test=`` a
        count up to about 2% of the cells.
      - ``make r22-spare-map``: the spare map in the integration notes and the largest distance
        from a logic cell to each kind of spare cell, 269.5 um against 300 (runs 26 and 27)
+   * - DR-35
+     - high
+     - A quarter-rate source holds ``win_start`` on E0 to E3, and E0 accepts the 2,048th beat, so
+       the window is stored from E1. With pure edge detection the only strobe is E0's, which is
+       ignored, and E1 to E3 give none. The window stays stored, ``s_axis_tready`` stays low and
+       ``win_done`` never comes. The same happens when the root gate's wake delays the last beat,
+       and for a level held across a whole window.
+     - A level is used up only when it takes a window: ``start_taken`` holds while the level stays
+       high after a take, ``start_event = win_start_q && !start_taken``, and ``win_start_held``
+       lets a level that takes no window on its first edge count once, there. Two spare flops and
+       four gates of one island.
+     - The top-level ``levels`` run on RTL and on the routed netlist (levels of 1, 2 and 4 edges,
+       levels with the 2,048th beat and behind the wake, a level held across a window, a level
+       while busy, resets inside a level), ``model/tests/test_levels.py``, and the unit benches
+       ``clock_control_tb`` and ``pass_control_tb`` (runs 28 and 29)
+   * - DR-36
+     - medium
+     - The fill stage's keep mode checks kept fill only for spacing on its own layer. A new clock
+       wire routed on Metal4 under kept Metal5 fill would see the other nets' fill increase while
+       the fill's timing bound assumed the clock class's, and the fill stage would pass.
+     - The new clock branch routes on Metal2 and Metal3, the fill runs again on every layer next to
+       a changed clock wire (Metal1 to Metal4), and the kept-fill check holds kept fill to the
+       clock and macro nets' own-layer spacing and footprint rule on the new layout.
+     - The fault ``r221_kept_fill_over_clock`` (a kept Metal4 fill shape over the new branch's
+       Metal3) and the fill's timing bound of release 2.2.1 in run 28's record
+   * - DR-37
+     - low
+     - The compute chains hold 543 and 544 flops. A new flop stitched next to ``win_start_q`` in a
+       544-flop chain makes it 545, and the chain check on the ECO's DEF, which holds unused spare
+       flops on no chain, would count them as flops off the chains and fail.
+     - Each new flop goes into a shorter chain (2 and 0), next to that chain's flop nearest its
+       island, and the chain check passes over spare flops whose clocks are tied, as the gated-flop
+       check does. A spare flop with a clock must be on a chain.
+     - ``make r221-check-floorplan`` and the shift simulation through every chain on the routed
+       netlist (``make r221-scan-shift``), and the fault ``r221_spare_flop_unstitched`` (runs 28
+       and 29)
+   * - DR-38
+     - low
+     - The spare map flags a spare whose input leaves its tie net or whose output drives a load, so
+       the reach check would fail on release 2.2.1 and a later change would be offered cells
+       already used.
+     - The ECO stage writes the list of spare cells it used, and the spare map, its reach check and
+       the final stage's census count them out of their islands' mix and give the reach without
+       them.
+     - ``make r221-spare-map`` with the list (292.4 um against 300), the drop-island fault on
+       release 2.2.1 and the fault ``r221_stale_used_spare``; the map in the integration notes marks
+       the six cells in use (runs 28 and 29)
 
 Two further cases were raised and need no change. With the full 2.7 ns of insertion charged to
 the launch clock an output port keeps only about 2 ns. Port budgets count from the mean clock

@@ -36,8 +36,9 @@ outline, pins, clocks, timing, row and power differ in figures only, and the las
 (Release 2.0, the 137.63 MHz grade, and Power at 137.63 MHz) give them.
 
 Release 2.2 is release 2.1 with spare cells and fill, the base for a later metal-only change. It
-takes release 2.1's place in the row unchanged, and the last sections (Power of release 2.2,
-Spare cells, Fill and density, Metal-only changes on release 2.2) give what differs.
+takes release 2.1's place in the row unchanged, and the sections Power of release 2.2, Spare
+cells, Fill and density and Metal-only changes on release 2.2 give what differs. Release 2.2.1 is
+the first such change, and its section (Release 2.2.1) closes these notes.
 
 Outline and placement
 =====================
@@ -1228,3 +1229,183 @@ A change after the base layers are made follows release 2.2's layout and changes
 * The fill stage runs again on the metal layers the change touched, keeping the Activ fill of
   release 2.2's GDS, for example ``make r22-fill FILL_FLAGS='-rd layers="Metal2 Metal3" -rd
   keep=GDS'``. The density variant and the whole sign-off then run on the new GDS.
+
+Release 2.2.1
+=============
+
+Release 2.2.1 takes each level of ``win_start`` as one start (interface, Sample input). A chip
+that drives ``win_start`` from a register of a slower synchronous clock may now hold it high for
+several compute cycles: the level takes a window once, on its first edge at which a window is
+stored and none is processed, and a level that takes no window counts once in
+``ERRORS.IGNORED_STARTS``, on its first edge. A strobe of one cycle behaves as in release 2.2.
+
+It is a metal-only change of release 2.2: the same cells in the same places, every base layer and
+the Activ fill unchanged, and the same die, pins, abstract geometry, supply straps and TopMetal1.
+An instance of release 2.2.1 takes the place of a release 2.2 (or 2.1 or 2.0) instance in the row
+with no change to the row, the chip's grid or its routing. ``make r221-views`` holds its abstract
+to ``views/2.0/attock_pic.lef`` by geometry, as for release 2.2, and its views are in
+``views/2.2.1/``.
+
+Ports and registers
+-------------------
+
+No port changes. Two registers are added on the ungated ``clk`` with the port registers'
+synchronized reset, both spare scan flops of island ``spare_08``:
+
+================  ===================  ================================================
+register          cell                 next state
+================  ===================  ================================================
+win_start_held    ``spare_08_flop_0``  ``win_start_q``
+start_taken       ``spare_08_flop_1``  ``win_start_q && (start_taken || take_window)``
+================  ===================  ================================================
+
+The accept and ignore terms of the pass control move off ``win_start_q``: ``take_window`` now
+reads ``win_start_q && !start_taken``, and ``ignored_start`` reads ``win_start_q &&
+!win_start_held && !take_window``. The root gate's wake term keeps ``win_start_q``, so the gate
+opens as before. The two flops join the always-on clock leaf ``clknet_leaf_5_clk`` (three sinks
+before, five after, with ``s_axis_tready`` and ``tvalid_q`` among them), and take their reset and
+scan enable from buffered nets of the same trees with room (``net7961``, ``net8592``).
+
+The flops join chains 2 and 0, each after the chain's flop nearest the island, so the compute
+chains hold 543 to 544 flops as before (chain 2 after ``u_clock.busy_seen[2]``, chain 0 after
+``u_sum[0].lane_i[9]``). Chain lengths for the tester:
+
+======  =====  =====  =====  =====  =====  =====  =====  =====
+chain   0      1      2      3      4      5      6      7
+======  =====  =====  =====  =====  =====  =====  =====  =====
+flops   544    544    544    544    543    544    544    298
+======  =====  =====  =====  =====  =====  =====  =====  =====
+
+Spare cells used
+----------------
+
+The change uses six cells of one island, chosen by ``scripts/eco2_plan.py`` as the island nearest
+both the port registers and the pass control (306.1 um summed, against 521.2 um for the next):
+
+===================  ================  ==================  =====================================
+cell                 kind              role                distance to the nearest anchor, um
+===================  ================  ==================  =====================================
+``spare_08_flop_0``  scan flop         ``win_start_held``  151.5
+``spare_08_flop_1``  scan flop         ``start_taken``     137.8
+``spare_08_or2_0``   OR2               start_taken or take 139.3
+``spare_08_and2_0``  AND2              start_taken's next  141.7
+``spare_08_nor2_0``  NOR2              accept enable       132.5
+``spare_08_nor2_1``  NOR2              ignore enable       133.6
+===================  ================  ==================  =====================================
+
+The list of cells in use (``build/r221/flow/eco2_used.txt``) goes with the layout. The spare map
+and its reach check count those cells out of their island, so a later change is offered only free
+cells: 669 free spare cells in 45 islands, with island ``spare_08`` left without flops, AND2 and
+OR2 and with no NOR2. The largest distance from a logic cell to a free spare of each kind grows to
+292.4 um (OR2, from ``rebuffer5282`` near the island), against the 300 um limit, so the next change
+near the port registers should take its AND2, OR2, NOR2 and flops from ``spare_28`` or ``spare_41``.
+
+The map of release 2.2.1 below is written by ``make r221-spare-map`` from the routed DEF and the
+list of cells in use. Kind counts are free cells, and the last column marks the cells in use.
+
+.. table:: Spare islands, places of their cell centres in um, free cells by kind and the cells in use
+
+   ============  ======  =====  ===  =====  ====  ====  ===  ====  ====  =====  =====  ===  ====  ====  =====================================================================
+   island        x       y      inv  nand2  nor2  and2  or2  xor2  mux2  a21oi  o21ai  buf  flop  ties  in use
+   ============  ======  =====  ===  =====  ====  ====  ===  ====  ====  =====  =====  ===  ====  ====  =====================================================================
+   ``spare_00``  160.0   248.9  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_01``  236.3   471.3  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_02``  164.0   833.5  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_03``  455.2   274.8  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_04``  455.5   445.1  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_05``  456.4   705.1  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_06``  801.1   192.0  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_07``  734.3   446.5  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_08``  743.7   707.1  2    2      0     0     0    1     1     1      1      1    0     6     ``nor2_0``, ``nor2_1``, ``and2_0``, ``or2_0``, ``flop_0``, ``flop_1``
+   ``spare_09``  810.4   974.8  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_10``  1048.9  188.0  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_11``  1074.6  453.3  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_12``  1056.2  845.2  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_13``  1353.6  179.9  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_14``  1370.4  455.1  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_15``  1389.6  712.5  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_16``  1362.1  930.7  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_17``  1664.5  271.0  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_18``  1665.3  449.5  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_19``  1659.0  719.7  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_20``  1930.0  246.7  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_21``  1877.6  417.5  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_22``  1838.0  744.2  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_23``  2134.0  246.7  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_24``  2113.0  328.8  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_25``  2135.4  837.8  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_26``  184.6   839.2  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_27``  438.4   830.8  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_28``  607.8   832.8  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_29``  1606.4  832.8  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_30``  1768.8  838.2  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_31``  2007.8  838.2  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_32``  125.6   247.9  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_33``  343.7   243.1  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_34``  574.7   246.5  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_35``  1602.1  246.3  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_36``  1833.4  247.4  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_37``  2050.4  246.0  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_38``  13.4    562.2  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_39``  2072.2  562.4  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_40``  999.7   37.5   2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_41``  940.6   579.5  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_42``  1276.9  573.0  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_43``  1207.6  323.4  2    2      2     1     1    1     1     1      1      1    2     6
+   ``spare_44``  907.1   327.3  2    2      2     1     1    1     1     1      1      1    2     6
+   ============  ======  =====  ===  =====  ====  ====  ===  ====  ====  =====  =====  ===  ====  ====  =====================================================================
+
+.. table:: Largest Manhattan distance from a logic cell to a free spare cell of each kind (limit 300 um)
+
+   =====  ====================  =======  =============  ===================================  ============  ==============
+   kind   cell                  islands  distance (um)  from                                 at (um)       nearest island
+   =====  ====================  =======  =============  ===================================  ============  ==============
+   inv    ``sg13g2_inv_1``      45       261.8          ``u_lane[1]._6814_``                 1532.4 584.0  ``spare_42``
+   nand2  ``sg13g2_nand2_1``    45       261.6          ``u_pass.remaining[0]$_DFFE_PN0P_``  602.2 576.4   ``spare_28``
+   nor2   ``sg13g2_nor2_1``     44       291.1          ``u_seek.clockgate$_8``              781.2 708.8   ``spare_41``
+   and2   ``sg13g2_and2_1``     44       290.5          ``rebuffer8409``                     767.0 705.0   ``spare_28``
+   or2    ``sg13g2_or2_1``      44       292.4          ``rebuffer5282``                     771.4 705.0   ``spare_28``
+   xor2   ``sg13g2_xor2_1``     45       265.6          ``rebuffer4597``                     1524.7 584.0  ``spare_15``
+   mux2   ``sg13g2_mux2_1``     45       262.2          ``u_pass.remaining[2]$_DFFE_PN0P_``  590.2 584.0   ``spare_04``
+   a21oi  ``sg13g2_a21oi_1``    45       263.4          ``rebuffer8473``                     1527.6 580.2  ``spare_42``
+   o21ai  ``sg13g2_o21ai_1``    45       264.7          ``u_lane[1]._6812_``                 1531.9 580.2  ``spare_19``
+   buf    ``sg13g2_buf_1``      45       268.4          ``u_regs.windows[9]$_DFFE_PN0P_``    588.7 572.7   ``spare_07``
+   flop   ``sg13g2_sdfrbpq_1``  44       287.2          ``rebuffer5282``                     771.4 705.0   ``spare_07``
+   =====  ====================  =======  =============  ===================================  ============  ==============
+
+Masks
+-----
+
+The layer-by-layer difference of release 2.2's and release 2.2.1's filled GDS files
+(``make r221-mask-list``) finds changes on six masks: Metal2, Via1, Via2, Metal3, Via3 and Metal4,
+drawn shapes and fill. Every layer below Metal1, Metal1 itself (the new Via1 pads lie inside the
+cells' pins), Via4, Metal5, TopVia1 and TopMetal1 with their fill are unchanged. A chip made with
+release 2.2's base layers takes release 2.2.1 by those six masks.
+
+Power of release 2.2.1
+======================
+
+Release 2.2.1's models carry power in the same statements, built by ``make r221-model-power`` from
+its routed netlist with the same workload and ``clk`` at 7.266 ns. The two new flops and four
+gates of island ``spare_08`` now switch, and nothing else changes.
+
+=================  ==============  ========  ========
+corner             standard cells  SRAMs     total
+                   uW              uW        uW
+=================  ==============  ========  ========
+slow_1p08V_125C    30.99           10.24     41.23
+typ_1p20V_25C      7.09            1.67      8.76
+fast_1p32V_m40C    15.83           4.55      20.38
+=================  ==============  ========  ========
+
+=================  =========  =========  =========  ==========  ===============  ===============
+corner             ``clk``    ``clk``    ``clk``    ``clk``     ``ring_in_clk``  ``ring_in_clk``
+                   cells, mW  SRAMs, mW  total, mW  pJ a cycle  mW               pJ a cycle
+=================  =========  =========  =========  ==========  ===============  ===============
+slow_1p08V_125C    17.74      7.80       25.54      185.6       0.391            15.63
+typ_1p20V_25C      22.03      9.39       31.42      228.3       0.488            19.53
+fast_1p32V_m40C    27.22      12.08      39.30      285.6       0.593            23.72
+=================  =========  =========  =========  ==========  ===============  ===============
+
+Full load at the typical corner is 31.91 mW against release 2.2's 31.89 mW, and leakage is release
+2.2's to the figures shown. These figures are from the hand-off build of run 28.

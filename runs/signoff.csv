@@ -97,6 +97,31 @@ attock_pic_137m_base_density,synth_cells,30033
 attock_pic_137m_base_density,timed_endpoints,20609
 attock_pic_137m_base_density,window_cycles_per_pass,2063.33
 attock_pic_137m_base_density,wire_length_um,1.65571e+06
+attock_pic_137m_eco2,bench_beats_compared,6144
+attock_pic_137m_eco2,bench_frames_checked,33
+attock_pic_137m_eco2,bench_idle_end_ns,220007
+attock_pic_137m_eco2,bench_idle_start_ns,202569
+attock_pic_137m_eco2,bench_lanes,5
+attock_pic_137m_eco2,bench_load_end_ns,199034
+attock_pic_137m_eco2,bench_load_start_ns,154057
+attock_pic_137m_eco2,bench_window_cycles,6190
+attock_pic_137m_eco2,bench_window_passes,3
+attock_pic_137m_eco2,bench_windows_checked,3
+attock_pic_137m_eco2,cell_area_um2,571776
+attock_pic_137m_eco2,core_area_um2,2.32189e+06
+attock_pic_137m_eco2,die_area_um2,2.36131e+06
+attock_pic_137m_eco2,energy_per_cycle_pj,162.88
+attock_pic_137m_eco2,excepted_endpoints,421
+attock_pic_137m_eco2,exceptions,15
+attock_pic_137m_eco2,hold_slack_ns,0.048191
+attock_pic_137m_eco2,max_delays_ns,30.532
+attock_pic_137m_eco2,period_ns,7.266
+attock_pic_137m_eco2,power_mw,22.4167
+attock_pic_137m_eco2,setup_slack_ns,0.066538
+attock_pic_137m_eco2,synth_cells,30469
+attock_pic_137m_eco2,timed_endpoints,20621
+attock_pic_137m_eco2,window_cycles_per_pass,2063.33
+attock_pic_137m_eco2,wire_length_um,1.65748e+06
 attock_pic_137m_lp,bench_beats_compared,6144
 attock_pic_137m_lp,bench_frames_checked,33
 attock_pic_137m_lp,bench_idle_end_ns,220007

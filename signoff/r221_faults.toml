@@ -100,11 +100,11 @@ command = "make -C build/r221/tree -o build/flow/final.odb spare-map"
 says = "CHECK spare-reach FAIL 0 island faults, 11 kinds beyond 300 um"
 needs = ["build/r221/flow/final.def"]
 
-# Chain check of the routed DEF (DR-37), with the used spare flop of chain 2 taken off its chain
+# Chain check of the routed DEF (DR-37), with the used spare flop of chain 0 taken off its chain
 # and its scan input tied again
 [[fault]]
 name = "r221_spare_flop_unstitched"
-build = "python3 build/r221/tree/tests/faults/unstitch_spare.py build/r221/flow/final.def spare_08_flop_0"
+build = "python3 build/r221/tree/tests/faults/unstitch_spare.py build/r221/flow/final.def spare_08_flop_1"
 command = "make -C build/r221/tree -o build/flow/final.odb -o build/flow/final.def check-floorplan"
 says = "FAIL chains cover the flops"
 needs = ["build/r22/flow/floorplan.def", "build/r221/flow/final.def"]
@@ -129,18 +129,16 @@ command = """python3 build/r221/tree/scripts/eco2_wires.py build/r22/flow/final.
 says = "net _0001_ is outside the change"
 needs = ["build/r22/flow/final.def", "build/r221/flow/eco2/checked.def", "build/r221/flow/eco2/changed_nets.txt"]
 
-# Fill stage's check of kept fill (DR-36), with a Metal4 fill shape put over the Metal3 wire of the
-# clock leaf that the change's flops joined, and Metal4 kept from that fill while Metal1 to Metal3
-# are filled again
+# Fill stage's check of kept fill (DR-36), with a Metal5 fill shape of release 2.2's fill, which the
+# change keeps, put over a Metal4 clock wire of the new layout, and the fill made again. Without the
+# fault the fill is up to date and make has nothing to do.
 [[fault]]
 name = "r221_kept_fill_over_clock"
-build = """cp build/r22/flow/fill.gds build/r221/flow/fault_keep.gds && python3 build/r221/tree/tests/faults/fill_over_clock.py \
-    build/r221/flow/fault_keep.gds build/r221/flow/final.def --layout build/r221/flow/final.gds --layer Metal4 \
-    --wire-layer Metal3 --net clknet_leaf_5_clk && rm build/r221/flow/fill.gds"""
-command = """make -C build/r221/tree -o build/flow/fill.hash -o build/flow/final.gds fill \
-    FILL_FLAGS='-rd layers="Metal1 Metal2 Metal3" -rd keep=build/flow/fault_keep.gds'"""
+build = """python3 build/r221/tree/tests/faults/fill_over_clock.py build/r22/flow/fill.gds build/r221/flow/final.def \
+    --layout build/r221/flow/final.gds --layer Metal5 --wire-layer Metal4 && rm build/r221/flow/fill.gds"""
+command = "make -C build/r221/tree -o build/flow/fill.hash -o build/flow/final.gds fill"
 says = "kept fill breaks the clock and macro nets' margins in the new layout"
-needs = ["build/r22/flow/fill.gds", "build/r221/flow/final.def", "build/r221/flow/final.gds"]
+needs = ["build/r22/flow/fill.gds", "build/r221/flow/final.def", "build/r221/flow/final.gds", "build/r221/flow/fill.gds"]
 
 # Mask list against release 2.2's filled GDS, with one Activ fill shape of release 2.2.1's GDS moved
 # by 0.5 um
