@@ -2,6 +2,93 @@
 Attock-PIC release notes
 ========================
 
+Release 2.2.1
+=============
+
+Release 2.2.1 takes each level of ``win_start`` as one start, so a chip that drives the strobe
+from a register of a slower synchronous clock no longer reads three ``IGNORED_STARTS`` for every
+window. A level takes a window once, on its first edge at which a window is stored and none is
+processed, and a level that takes none counts once, on its first edge (interface, Sample input,
+and its table of cases). It is the first change made as one is made after the base masks: a
+metal-only change of release 2.2, with the same cells in the same places, every base layer and
+the Activ fill unchanged, two spare flops and four spare gates of one island wired by new metal on
+Metal2 to Metal4 and Via1 to Via3, and the fill of Metal1 to Metal4 made again. It drops into
+release 2.2's place in the row with the same die, pins and abstract geometry.
+
+It builds from its own copy of release 2.2's sources with the patches of ``eco/eco2-start-level``
+(``make r221-tree``). Its layout is an ECO stage on release 2.2's routed database, in three laypnr
+steps, which routes the change's nets in a scratch layout where every other wire is held (the
+change's section of the integration notes, and run 28's record). Releases 1.0 to 2.2 and their
+sources, views and layouts are unchanged. The figures come from run 28
+(``runs/28-r221-record.rst``).
+
+Changes from release 2.2
+------------------------
+
+==================================  ===============================  ===============================
+item                                release 2.2                      release 2.2.1
+==================================  ===============================  ===============================
+``win_start``                       every high edge is a strobe      every level is one strobe
+registers                           4,193 flops                      the same cells, two spare flops
+                                                                     in use (``win_start_held``,
+                                                                     ``start_taken``)
+spare cells in use                  none                             6 of island ``spare_08``; free
+                                                                     spares within 292.4 um
+masks changed                       -                                Metal2, Via1, Via2, Metal3, Via3,
+                                                                     Metal4
+cells added, removed, moved         -                                none
+setup / hold func, slow             +0.067 / +0.170 ns               +0.067 / +0.170 ns
+hold func and shift, fast           +0.048 / +0.048 ns               +0.048 / +0.048 ns
+setup shift, typ / fast             +3.266 / +3.441 ns               +2.260 / +2.778 ns
+workload energy a cycle             162.77 pJ                        162.88 pJ
+macro leads (sign-off's slow)       0.407 to 0.430 ns                0.407 to 0.430 ns
+views                               ``views/2.2/``                   ``views/2.2.1/``
+sign-off configuration              ``attock_pic_137m_base``         ``attock_pic_137m_eco2``, and
+                                                                     ``attock_pic_137m_eco2_density``
+==================================  ===============================  ===============================
+
+Contents
+--------
+
+========================  ==========================================================================
+item                      where
+========================  ==========================================================================
+plan and reviews          the design review (DR-35 to DR-38)
+RTL, documents, benches   ``eco/eco2-start-level``: RTL, specification and interface, model and
+                          its level tests, the ``levels`` run and the unit benches, on release
+                          2.2's sources in ``build/r221/tree``
+ECO stage                 ``flow/eco2_change.txt`` (the change file), ``flow/eco2_edit.tcl``,
+                          ``flow/eco2_route.tcl``, ``flow/eco2.tcl`` and ``scripts/eco2_*.py`` in
+                          the same patches; ``make r221-gds``, ``make r221-change-picture``
+spare map and masks       the integration notes (Release 2.2.1); ``make r221-spare-map``,
+                          ``make r221-mask-list``
+abstract and models       ``views/2.2.1/``, and the integration notes (Power of release 2.2.1)
+sign-off configurations   ``signoff/attock_pic_137m_eco2.toml`` with release 2.2's locked limits,
+                          ``signoff/r221_design.toml``, ``signoff/r221_handoff.toml`` and
+                          ``signoff/r221_faults.toml``, and the density variant
+                          ``signoff/attock_pic_137m_eco2_density.toml``
+========================  ==========================================================================
+
+Open items
+----------
+
+* Sign-off's ``frozen`` check counts the new Via1 pads on the cells' Metal1 pins as Metal1 wire,
+  so its held layers are Via4 and up. The mask list shows Metal1 unchanged in the GDS.
+* The scan link of chain 0 runs 359 um to the island and back, since chain 0's nearest flop is
+  that far. Shift setup fell by 1.0 ns at the typical corner, with +2.26 ns left at 25 MHz.
+* The project's own equivalence check (eqcheck) of the routed netlist did not decide within its
+  budget, so sign-off's ``equiv`` of the routed netlist against the patched RTL synthesized is the
+  only proof of it.
+* Island ``spare_08`` has no flop, NOR2, AND2 or OR2 left, and the reach of the free OR2 cells is
+  292.4 um against 300.
+* The bench's ``edges`` run at 9.3 ns made way for the ``levels`` run, since sign-off takes
+  twelve bench runs. The 7.266 ns ``edges`` run stays, with a wider race sweep.
+* The fill stage now reads its shapes and spaces from the kit's rule file. Its fill-to-fill spaces
+  there (1.0 um Activ, 0.6 um metal) are larger than the deck's 0.42 um, and the fill is the same.
+* As for release 2.2: TM2.c is the density variant's pending row, the fill's coupling is bounded
+  only, the fast hold margin is +0.048 ns, the 11 stage-budget buses, ATPG, the at-speed capture
+  view, the two mutant survivors and ``scan_out`` outside sign-off's RTL equivalence.
+
 Release 2.2
 ===========
 
