@@ -345,14 +345,15 @@ endef
 # whatever another gives.
 SIGNOFF_JOBS ?= 2
 
-# The patched copies are written first, so that no two parts write one at the same time.
+# The patched copies are written first, so that no two parts write one at the same time, and release
+# 1.0's hand-off too, whose netlist release 1.1's faults read.
 ifeq ($(ECO),)
 .PHONY: release-1.0-signoff
 # A release with variants has its layout made first, so that its variants and its own sign-off
 # read the same files and no two parts build them at once.
 VARIANT_RELEASES = $(foreach release,$(COPY_RELEASES),$(if $($(release)_variants),$(release)))
 
-signoff: gds eco1-tree $(addsuffix -tree,$(COPY_RELEASES))
+signoff: gds handoff eco1-tree $(addsuffix -tree,$(COPY_RELEASES))
 	$(MAKE) --no-print-directory $(addsuffix -layout,$(VARIANT_RELEASES))
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) -Orecurse release-1.0-signoff eco1-signoff \
 	    $(addsuffix -signoff,$(COPY_RELEASES)) $(addsuffix -variants,$(VARIANT_RELEASES))

@@ -1287,8 +1287,8 @@ cell                 kind              role                distance to the neare
 ===================  ================  ==================  =====================================
 ``spare_08_flop_0``  scan flop         ``win_start_held``  151.5
 ``spare_08_flop_1``  scan flop         ``start_taken``     137.8
-``spare_08_or2_0``   OR2               start_taken or take 139.3
-``spare_08_and2_0``  AND2              start_taken's next  141.7
+``spare_08_or2_0``   OR2               taken or take       139.3
+``spare_08_and2_0``  AND2              next start_taken    141.7
 ``spare_08_nor2_0``  NOR2              accept enable       132.5
 ``spare_08_nor2_1``  NOR2              ignore enable       133.6
 ===================  ================  ==================  =====================================

@@ -30,7 +30,8 @@ releases' copies and found their views and layout views unchanged. Run 26 took r
 tape-out base with spare islands and fill, through its whole sign-off and its density variant,
 and run 27, the release run of all five releases, rebuilt every layout from an empty build folder.
 Run 28 took release 2.2.1, a metal-only change of release 2.2 on spare cells, through its ECO
-stage, whole sign-off and density variant.
+stage, whole sign-off and density variant, and run 29, the release run of all six releases, rebuilt
+every layout from an empty build folder.
 
 ===  =======  =======  =========  ========  ========  =========  ========  ===  ===============  =====  ================================
 run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  cell area (um2)  util.  record
@@ -63,6 +64,7 @@ run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  
 26   998c7cf  5        sign-off   +0.067    0         +0.048     0 edges   0    571,776          57.4%  `26-r22-record.rst`_
 27   0d2285f  5        release    +0.067    0         +0.048     0 edges   0    571,776          57.4%  `27-release-2.2.rst`_
 28   0635b69  5        sign-off   +0.067    0         +0.048     --        0    571,776          57.4%  `28-r221-record.rst`_
+29   7c0ad15  5        release    +0.067    0         +0.048     --        0    571,776          57.4%  `29-release-2.2.1.rst`_
 ===  =======  =======  =========  ========  ========  =========  ========  ===  ===============  =====  ================================
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
@@ -93,3 +95,4 @@ run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  
 .. _26-r22-record.rst: 26-r22-record.rst
 .. _27-release-2.2.rst: 27-release-2.2.rst
 .. _28-r221-record.rst: 28-r221-record.rst
+.. _29-release-2.2.1.rst: 29-release-2.2.1.rst
