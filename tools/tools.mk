@@ -75,11 +75,12 @@ $(FLOW)/eco.odb: $(FLOW)/eco.hash | $(FLOW)/$(ECO_START).odb
 else
 # A metal-only change in three laypnr steps: the netlist edits on the release's database, the
 # change's nets routed in a scratch layout that holds every other wire as fixed special wire, and
-# the spliced DEF read, checked and timed. Python writes the scratch layout and the splice.
+# the spliced DEF read, checked and timed. Python writes the scratch layout and the splice. On a
+# release that is itself such a change, METAL_ECO_EARLIER names the spare cells it used.
 METAL_ECO_WORK := $(FLOW)/$(METAL_ECO)
 $(FLOW)/eco.odb: $(FLOW)/eco.hash | $(METAL_ECO_BASE)/final.odb $(SYNTH_NETLIST)
 	mkdir -p $(METAL_ECO_WORK)
-	$(call LAYOUT,$(METAL_ECO)_edit,START_DB=$(METAL_ECO_BASE)/final.odb)
+	$(call LAYOUT,$(METAL_ECO)_edit,START_DB=$(METAL_ECO_BASE)/final.odb $(if $(METAL_ECO_EARLIER),EARLIER_USED=$(METAL_ECO_EARLIER)))
 	grep -E '^$(METAL_ECO)_(plan|edit|cones):' $(FLOW)/logs/$(METAL_ECO)_edit.log
 	python3 scripts/$(METAL_ECO)_scratch.py hold $(METAL_ECO_WORK)/edited.def --route $(METAL_ECO_WORK)/route.txt \
 	    --taps $(METAL_ECO_WORK)/taps.txt --out $(METAL_ECO_WORK)/scratch.def
