@@ -107,11 +107,14 @@ $(FLOW)/eco.hash: $(FLOW)/$(ECO_START).hash FORCE
 else
 # A metal-only change (METAL_ECO names its scripts, in a release.mk that also names the routed
 # release it changes, METAL_ECO_BASE) starts from that release's final database, and its steps
-# are given the patched RTL's netlist too, which they compare with the release's.
+# are given the patched RTL's netlist too, which they compare with the release's. A change of a
+# release that was itself a metal-only change names the floorplan of the layout run under both
+# (METAL_ECO_FLOORPLAN) and the spare cells that the earlier change used (METAL_ECO_EARLIER).
+METAL_ECO_FLOORPLAN ?= $(METAL_ECO_BASE)/floorplan.def
 METAL_ECO_INPUTS = $(wildcard flow/$(METAL_ECO)*.tcl flow/$(METAL_ECO)_change.txt scripts/$(METAL_ECO)_*.py) \
     scripts/check_floorplan.py scripts/spare_map.py flow/measure.tcl handoff/scale_spef.py
 $(FLOW)/eco.hash: $(METAL_ECO_BASE)/final.hash $(FLOW)/synth.hash FORCE
-	$(call stamp,$(METAL_ECO_BASE)/final.hash $(FLOW)/synth.hash $(METAL_ECO_INPUTS) $(LAYOUT_COMMON))
+	$(call stamp,$(METAL_ECO_BASE)/final.hash $(FLOW)/synth.hash $(METAL_ECO_INPUTS) $(METAL_ECO_EARLIER) $(LAYOUT_COMMON))
 endif
 else
 # The change's stage is given the resynthesized netlist too, so a change of the patched RTL reruns it.
@@ -225,7 +228,7 @@ $(FLOW)/scan_lengths.mem $(FLOW)/scan_chains.txt &: $(FLOW)/final.def scripts/sc
 	python3 scripts/scan_table.py $< --settings flow/setup.tcl $(addprefix --lef ,$(CELL_LEFS)) \
 	    --chains $(FLOW)/scan_chains.txt --lengths $(FLOW)/scan_lengths.mem
 
-FLOORPLAN_CHECK := --floorplan $(METAL_ECO_BASE)/floorplan.def --placed $(FLOW)/final.def --stitched $(FLOW)/final.def
+FLOORPLAN_CHECK := --floorplan $(METAL_ECO_FLOORPLAN) --placed $(FLOW)/final.def --stitched $(FLOW)/final.def
 check-floorplan: $(FLOW)/final.def
 SPARE_MAP_FLAGS += --used $(FLOW)/$(METAL_ECO)_used.txt
 
@@ -235,7 +238,8 @@ change-picture: $(FLOW)/$(METAL_ECO)_change.png
 $(FLOW)/$(METAL_ECO)_change.png: $(FLOW)/final.def $(FLOW)/$(METAL_ECO)_used.txt flow/$(METAL_ECO)_picture.py
 	klayout -zz -r flow/$(METAL_ECO)_picture.py -rd release=$(METAL_ECO_BASE)/final.def -rd design=$< \
 	    -rd lef_files="$(CELL_LEFS)" -rd used=$(FLOW)/$(METAL_ECO)_used.txt \
-	    -rd changed=$(FLOW)/$(METAL_ECO)/changed_nets.txt -rd output=$@ > $(FLOW)/logs/$(METAL_ECO)_picture.log 2>&1 \
+	    -rd changed=$(FLOW)/$(METAL_ECO)/changed_nets.txt $(if $(METAL_ECO_EARLIER),-rd earlier=$(METAL_ECO_EARLIER)) \
+	    -rd output=$@ > $(FLOW)/logs/$(METAL_ECO)_picture.log 2>&1 \
 	    || { status=$$?; $(call tool_failed,klayout,$(FLOW)/logs/$(METAL_ECO)_picture.log); }
 	grep '^$(METAL_ECO) picture:' $(FLOW)/logs/$(METAL_ECO)_picture.log
 
@@ -301,9 +305,12 @@ model-tests:
 signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) --only $(QUICK_CHECKS) --out $(SIGNOFF_QUICK_OUT)
 
-# The parts of the three releases run side by side, and each keeps its output together.
+# The parts of the releases run side by side, and each keeps its output together. Release 1.1.2 has
+# taken release 1.1.1's place, so release 1.1's engineering change (make eco1-ci, eco1-signoff) is no
+# longer part of the landing check or of make signoff; its patch still gives the later releases'
+# sources.
 ifeq ($(ECO),)
-CI_PARTS = model-tests unit-benches signoff-quick place equivalence early check-floorplan eco1-ci \
+CI_PARTS = model-tests unit-benches signoff-quick place equivalence early check-floorplan \
     $(addsuffix -ci,$(COPY_RELEASES))
 
 ci:
@@ -315,7 +322,7 @@ endif
 # The hand-off first, since sign-off holds the committed views to it, then the built files that the
 # faults take as given, then the whole sign-off and the own checks of the targets that it does not
 # measure, each in a make call of its own. Every part runs, and the target fails if any of them
-# does. Release 1.0's target runs release 1.1's after its own. SIGNOFF_FLAGS=--record renews
+# does. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv, and RUN names the run in the hand-off's manifest.
 # A fault runs in a copy of the build folder as it stands, and make there is told not to rebuild
 # what the fault names, so every such file must exist before the sign-off starts.
@@ -339,14 +346,14 @@ define release_signoff
 	exit $$status
 endef
 
-# Release 1.0's target runs the sign-offs of releases 1.1, 2.0, 2.1, 2.2 and 2.2.1 and the density
-# variants of 2.2 and 2.2.1 beside its own, two at a time unless SIGNOFF_JOBS says otherwise, since one whole sign-off
-# takes up to 13 GB. Each part's output comes out in one piece when it ends, and every part runs
+# Release 1.0's target runs the sign-offs of the releases built from copies (2.0, 2.1, 2.2, 2.2.1,
+# 1.1.2 and 2.2.2) and the density variants of 2.2, 2.2.1 and 2.2.2 beside its own, two at a time
+# unless SIGNOFF_JOBS says otherwise, since one whole sign-off takes up to 13 GB. Each part's output comes out in one piece when it ends, and every part runs
 # whatever another gives.
 SIGNOFF_JOBS ?= 2
 
 # The patched copies are written first, so that no two parts write one at the same time, and release
-# 1.0's hand-off too, whose netlist release 1.1's faults read.
+# 1.0's hand-off too, whose netlist release 1.1.2's clear-path fault reads.
 ifeq ($(ECO),)
 .PHONY: release-1.0-signoff
 # A release with variants has its layout made first, so that its variants and its own sign-off
@@ -355,7 +362,7 @@ VARIANT_RELEASES = $(foreach release,$(COPY_RELEASES),$(if $($(release)_variants
 
 signoff: gds handoff eco1-tree $(addsuffix -tree,$(COPY_RELEASES))
 	$(MAKE) --no-print-directory $(addsuffix -layout,$(VARIANT_RELEASES))
-	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) -Orecurse release-1.0-signoff eco1-signoff \
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) -Orecurse release-1.0-signoff \
 	    $(addsuffix -signoff,$(COPY_RELEASES)) $(addsuffix -variants,$(VARIANT_RELEASES))
 
 release-1.0-signoff: gds
@@ -606,7 +613,52 @@ r221_own_bench := 1
 r221_own_layout_ci := 1
 r221_ci_checks := model-tests unit-benches
 
-COPY_RELEASES := r2 r21 r22 r221
+# The ring node's answer to a short read frame, mended in both speed grades. Its RTL and unit bench
+# change in both; each grade has its own documents and flow.
+RING_REPLY_PATCHES := eco/ring-reply/1-rtl.patch $(wildcard eco/ring-reply/2-benches.patch)
+
+# Release 1.1.2, the 117.96 MHz macro with the mend: release 1.1's sources with the ring patches, laid
+# out anew by release 1.0's flow. It takes release 1.1.1's place in the row, so its abstract is held to
+# views/1.1's.
+r112_version := 1.1.2
+r112_patches := $(eco1_patch) $(RING_REPLY_PATCHES) $(sort $(wildcard eco/ring-reply/1.1.2/*.patch))
+r112_settings := --setting FULL_VIEW_SET=1 --setting 'MODEL_POWER_NOTES_SECTION=Power of release 1.1.2'
+r112_signoff := signoff/$(TOP)_r112.toml
+r112_layout := gds
+r112_lef_unchanged := check-lef-unchanged RELEASE_LEF=views/1.1/attock_pic.lef LEF_COMPARE=--geometry
+r112_own_checks := "checks scan-shift check-floorplan SCAN_NETLIST=build/flow/final.v" \
+    "gated-flops GATED_NETLIST=build/flow/final.v" xcheck-netlist "xcheck-netlist XCHECK_NETLIST=build/flow/final.v" \
+    "row-timing check-models" row-timing-shift check-model-power clear-path "$(r112_lef_unchanged)" unit-benches
+r112_view_checks := $(r112_lef_unchanged)
+r112_picture := doc/images/attock_pic_r112_routed.png
+r112_power_before :=
+r112_layout_sums :=
+r112_ci_checks := model-tests unit-benches equivalence check-floorplan
+
+# Release 2.2.2, the 137.63 MHz grade with the mend, as a metal-only change of release 2.2.1 on three
+# more spare cells: its sources are release 2.2.1's with the ring patches, and its layout is release
+# 2.2.1's routed database with the change's cells wired by metal and vias. It takes release 2.2.1's
+# place in the row, so its abstract is held to views/2.0's, and its mask list to release 2.2.1's GDS.
+r222_version := 2.2.2
+r222_patches := $(r221_patches) $(RING_REPLY_PATCHES) $(sort $(wildcard eco/ring-reply/2.2.2/*.patch))
+r222_settings := --setting FULL_VIEW_SET=1 --setting RECOVER_STAGE=1 --setting SPARE_STAGE=1 --setting FILL_STAGE=1 \
+    --setting METAL_ECO=eco2 --setting METAL_ECO_BASE=build/../r221/flow \
+    --setting METAL_ECO_FLOORPLAN=build/../r22/flow/floorplan.def \
+    --setting METAL_ECO_EARLIER=build/../r221/flow/eco2_used.txt \
+    --setting 'MODEL_POWER_NOTES_SECTION=Power of release 2.2.2'
+r222_signoff := signoff/$(TOP)_137m_eco3.toml
+r222_layout := gds fill build/flow/scan_lengths.mem
+r222_own_checks := $(r221_own_checks)
+r222_view_checks := $(r21_lef_unchanged)
+r222_picture := doc/images/attock_pic_137m_eco3_routed.png
+r222_power_before := r221
+r222_layout_sums :=
+r222_variants := $(TOP)_137m_eco3_density
+r222_own_bench := 1
+r222_own_layout_ci := 1
+r222_ci_checks := model-tests unit-benches
+
+COPY_RELEASES := r2 r21 r22 r221 r112 r222
 $(foreach release,$(COPY_RELEASES),$(eval $(call release_copy,$(release))))
 
 # Full-load power by group of releases 1.1 and 2.0, from the idle-power runs on their final layouts
