@@ -239,12 +239,12 @@ Resets
 
 Each clock domain has its own asynchronous active-low reset, ``rst_n`` for ``clk`` and
 ``ring_rst_n`` for the ring clock. Both act at once when asserted and are released through a
-two-flop synchronizer in their own domain, so the release may come at any time. Each instance
-synchronizes its own release, and the four instances of the row can leave reset one cycle
-apart. The constraints bound the path from each reset pin to its synchronizer by one compute
-period (8.477 ns) and state no hold for it. The views give the recovery at the synchronizers as
-a setup arc and no hold arc. In ``shift`` the synchronizers are bypassed and the resets act
-straight from the pins.
+two-flop synchronizer in their own domain, so the release may come at any time, except that
+``rst_n`` must stay low for at least three ring cycles (120 ns). Each instance synchronizes its
+own release, and the four instances of the row can leave reset one cycle apart. The constraints
+bound the path from each reset pin to its synchronizer by one compute period (8.477 ns) and
+state no hold for it. The views give the recovery at the synchronizers as a setup arc and no
+hold arc. In ``shift`` the synchronizers are bypassed and the resets act straight from the pins.
 
 A reset of one domain alone leaves the other running:
 
