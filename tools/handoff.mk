@@ -273,7 +273,9 @@ row-timing-shift: $(foreach corner,$(HANDOFF_CORNERS),$(ROW_SHIFT_RESULTS)/$(cor
 endif
 
 # Slack of release 1.1's clear path, from the register file's access registers to the estimator's
-# state and clock gates, at each corner on the routed netlist with that corner's parasitics
+# state and clock gates, at each corner on the routed netlist with that corner's parasitics. The
+# check finds the change's own cells by name, so it serves release 1.1's engineering change only,
+# and anywhere else the target fails.
 ifneq ($(ECO),)
 CLEAR_PATH := $(HANDOFF)/clear_path
 
@@ -287,4 +289,7 @@ $(CLEAR_PATH)/%.txt: $(HANDOFF)/attock_pic.v $(HANDOFF)/attock_pic_%.spef $(HAND
 
 clear-path: $(foreach corner,$(HANDOFF_CORNERS),$(CLEAR_PATH)/$(corner).txt)
 	cat $^
+else
+clear-path:
+	@echo "clear path: only release 1.1's engineering change holds the cells that the check times"; exit 1
 endif
