@@ -352,15 +352,14 @@ endef
 # whatever another gives.
 SIGNOFF_JOBS ?= 2
 
-# The patched copies are written first, so that no two parts write one at the same time, and release
-# 1.0's hand-off too, whose netlist release 1.1.2's clear-path fault reads.
+# The patched copies are written first, so that no two parts write one at the same time.
 ifeq ($(ECO),)
 .PHONY: release-1.0-signoff
 # A release with variants has its layout made first, so that its variants and its own sign-off
 # read the same files and no two parts build them at once.
 VARIANT_RELEASES = $(foreach release,$(COPY_RELEASES),$(if $($(release)_variants),$(release)))
 
-signoff: gds handoff eco1-tree $(addsuffix -tree,$(COPY_RELEASES))
+signoff: gds eco1-tree $(addsuffix -tree,$(COPY_RELEASES))
 	$(MAKE) --no-print-directory $(addsuffix -layout,$(VARIANT_RELEASES))
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) -Orecurse release-1.0-signoff \
 	    $(addsuffix -signoff,$(COPY_RELEASES)) $(addsuffix -variants,$(VARIANT_RELEASES))
@@ -619,7 +618,8 @@ RING_REPLY_PATCHES := eco/ring-reply/1-rtl.patch $(wildcard eco/ring-reply/2-ben
 
 # Release 1.1.2, the 117.96 MHz macro with the mend: release 1.1's sources with the ring patches, laid
 # out anew by release 1.0's flow. It takes release 1.1.1's place in the row, so its abstract is held to
-# views/1.1's.
+# views/1.1's. Its clear logic is synthesized with the rest, so sign-off's slack times the clear path,
+# and release 1.1's clear-path check, which finds that change's own cells, has nothing to time here.
 r112_version := 1.1.2
 r112_patches := $(eco1_patch) $(RING_REPLY_PATCHES) $(sort $(wildcard eco/ring-reply/1.1.2/*.patch))
 r112_settings := --setting FULL_VIEW_SET=1 --setting 'MODEL_POWER_NOTES_SECTION=Power of release 1.1.2'
@@ -628,7 +628,7 @@ r112_layout := gds
 r112_lef_unchanged := check-lef-unchanged RELEASE_LEF=views/1.1/attock_pic.lef LEF_COMPARE=--geometry
 r112_own_checks := "checks scan-shift check-floorplan SCAN_NETLIST=build/flow/final.v" \
     "gated-flops GATED_NETLIST=build/flow/final.v" xcheck-netlist "xcheck-netlist XCHECK_NETLIST=build/flow/final.v" \
-    "row-timing check-models" row-timing-shift check-model-power clear-path "$(r112_lef_unchanged)" unit-benches
+    "row-timing check-models" row-timing-shift check-model-power "$(r112_lef_unchanged)" unit-benches
 r112_view_checks := $(r112_lef_unchanged)
 r112_picture := doc/images/attock_pic_r112_routed.png
 r112_power_before :=

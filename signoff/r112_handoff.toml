@@ -92,13 +92,3 @@ command = """make -C build/r112/tree HANDOFF_CORNERS=slow_1p08V_125C -o build/ha
     -o build/power/final/load/groups.json check-model-power"""
 says = "CHECK model-power FAIL"
 needs = ["$handoff/power/analysis/slow_1p08V_125C/instances.rpt", "build/r112/power/final/load/instances.rpt"]
-
-# clear path, with release 1.0's routed netlist in place of the mended layout's, so none of its cells is there
-[[fault]]
-name = "r112_clear_path_missing"
-build = "cp build/handoff/attock_pic.v $handoff/attock_pic.v"
-command = """make -C build/r112/tree HANDOFF_CORNERS=slow_1p08V_125C CLEAR_PATH=build/handoff/clear_path_fault \
-    -o build/handoff/attock_pic.v -o build/handoff/attock_pic_slow_1p08V_125C.spef -o build/handoff/attock_pic_func.sdc \
-    clear-path"""
-says = "clear path: found 0 of the 25 pins of the clear logic"
-needs = ["build/handoff/attock_pic.v", "$handoff/attock_pic.v", "$handoff/attock_pic_slow_1p08V_125C.spef"]
