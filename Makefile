@@ -614,7 +614,7 @@ r221_ci_checks := model-tests unit-benches
 
 # The ring node's answer to a short read frame, mended in both speed grades. Its RTL and unit bench
 # change in both; each grade has its own documents and flow.
-RING_REPLY_PATCHES := eco/ring-reply/1-rtl.patch $(wildcard eco/ring-reply/2-benches.patch)
+RING_REPLY_PATCHES := eco/ring-reply/1-rtl.patch eco/ring-reply/2-benches.patch
 
 # Release 1.1.2, the 117.96 MHz macro with the mend: release 1.1's sources with the ring patches, laid
 # out anew by release 1.0's flow. It takes release 1.1.1's place in the row, so its abstract is held to

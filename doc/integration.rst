@@ -1409,3 +1409,59 @@ fast_1p32V_m40C    27.22      12.08      39.30      285.6       0.593           
 
 Full load at the typical corner is 31.91 mW against release 2.2's 31.89 mW, and leakage is release
 2.2's to the figures shown. These figures are from the hand-off build of run 28.
+
+Power of release 1.1.2
+======================
+
+Release 1.1.2's models carry power in the same statements as release 1.1.1's, built by
+``make r112-model-power`` from its routed netlist with the same workload and ``clk`` at 8.477 ns.
+The layout is new, so every figure moves a little from release 1.1.1's.
+
+=================  ==============  ========  ========
+corner             standard cells  SRAMs     total
+                   uW              uW        uW
+=================  ==============  ========  ========
+slow_1p08V_125C    31.23           10.24     41.47
+typ_1p20V_25C      7.06            1.67      8.73
+fast_1p32V_m40C    15.73           4.55      20.28
+=================  ==============  ========  ========
+
+=================  =========  =========  =========  ==========  ===============  ===============
+corner             ``clk``    ``clk``    ``clk``    ``clk``     ``ring_in_clk``  ``ring_in_clk``
+                   cells, mW  SRAMs, mW  total, mW  pJ a cycle  mW               pJ a cycle
+=================  =========  =========  =========  ==========  ===============  ===============
+slow_1p08V_125C    16.44      6.68       23.13      196.0       0.362            14.46
+typ_1p20V_25C      20.39      8.04       28.43      241.0       0.452            18.06
+fast_1p32V_m40C    25.20      10.35      35.55      301.4       0.547            21.89
+=================  =========  =========  =========  ==========  ===============  ===============
+
+Full load at the typical corner is 28.89 mW against release 1.1's 29.15 mW. These figures are from
+the hand-off build of run 30.
+
+Power of release 2.2.2
+======================
+
+Release 2.2.2's models carry power in the same statements, built by ``make r222-model-power`` from
+its routed netlist with the same workload and ``clk`` at 7.266 ns. The three gates of island
+``spare_05`` now switch with the ring's frames, and nothing else changes.
+
+=================  ==============  ========  ========
+corner             standard cells  SRAMs     total
+                   uW              uW        uW
+=================  ==============  ========  ========
+slow_1p08V_125C    30.99           10.24     41.23
+typ_1p20V_25C      7.09            1.67      8.76
+fast_1p32V_m40C    15.83           4.55      20.38
+=================  ==============  ========  ========
+
+=================  =========  =========  =========  ==========  ===============  ===============
+corner             ``clk``    ``clk``    ``clk``    ``clk``     ``ring_in_clk``  ``ring_in_clk``
+                   cells, mW  SRAMs, mW  total, mW  pJ a cycle  mW               pJ a cycle
+=================  =========  =========  =========  ==========  ===============  ===============
+slow_1p08V_125C    17.74      7.80       25.54      185.6       0.391            15.63
+typ_1p20V_25C      22.03      9.39       31.42      228.3       0.488            19.53
+fast_1p32V_m40C    27.22      12.08      39.30      285.6       0.593            23.72
+=================  =========  =========  =========  ==========  ===============  ===============
+
+Every figure equals release 2.2.1's to the digits shown, and full load at the typical corner is
+31.91 mW as in release 2.2.1. These figures are from the hand-off build of run 30.

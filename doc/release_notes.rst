@@ -2,6 +2,154 @@
 Attock-PIC release notes
 ========================
 
+Release 2.2.2
+=============
+
+Release 2.2.2 mends the ring node's answer to a short read frame in the 137.63 MHz grade. The node
+took a read frame as whole from the frame bit at the byte-7 position alone, and its answer then
+wrote read data and STATUS into five positions whatever their frame bits. A frame that followed a
+4- to 6-byte read frame closely (one to three idle cycles) was forwarded with its COMMAND or
+ADDRESS byte overwritten, so the next node executed a write in place of a read or read another
+register. The node now answers only when the frame bit is high from byte 3 to byte 7, and a short
+read frame leaves as the interface's frame table says: HOP updated, the read started and counted,
+the other bytes as they came.
+
+It is a metal-only change of release 2.2.1, made as release 2.2.1 was made on release 2.2: the
+same cells in the same places, every base layer and the Activ fill unchanged, three spare gates
+of island ``spare_05`` (two NAND2 and a NOR2) wired by new metal on Metal2 to Metal4 and Via1 to
+Via3, and the fill of Metal2 to Metal4 made again. It drops into release 2.2.1's place in the row
+with the same die, pins and abstract geometry. The final stage and the change's last step now
+stop when the slow-corner clock insertion, the spread over every compute sink or the clock slew at
+the macro pins exceeds its target. The documents of this release also carry six corrections
+(window cycles, start levels, the shortest compute reset, access spacing, ``RING_STATUS`` and
+output stalls). The figures come from run 30 (``runs/30-ring-reply-record.rst``).
+
+Changes from release 2.2.1
+--------------------------
+
+==================================  ===============================  ===============================
+item                                release 2.2.1                    release 2.2.2
+==================================  ===============================  ===============================
+read frame of 4 to 6 bytes with 1   the answer runs into the next    the frame leaves as it came,
+to 3 idle cycles after it           frame                            HOP updated
+spare cells in use                  6 of island ``spare_08``         the same and 3 of ``spare_05``;
+                                                                     free spares within 292.4 um
+masks changed (against the release  Metal2, Via1, Via2, Metal3,      Metal2, Via1, Via2, Metal3,
+before)                             Via3, Metal4                     Via3, Metal4
+cells added, removed, moved         none                             none
+nets routed again                   21                               8 (5 anew, 3 with a branch)
+setup / hold func, slow             +0.067 / +0.170 ns               +0.067 / +0.170 ns
+hold func and shift, fast           +0.048 / +0.048 ns               +0.048 / +0.048 ns
+workload energy a cycle             162.88 pJ                        162.88 pJ
+clk insertion, spread, macro slew   1.647, 0.534, 0.052 ns           1.647, 0.534, 0.052 ns, now
+(final stage, slow)                                                  checked against 2.7, 0.6, 0.12
+views                               ``views/2.2.1/``                 ``views/2.2.2/``
+sign-off configuration              ``attock_pic_137m_eco2``         ``attock_pic_137m_eco3``, and
+                                                                     ``attock_pic_137m_eco3_density``
+==================================  ===============================  ===============================
+
+Contents
+--------
+
+========================  ==========================================================================
+item                      where
+========================  ==========================================================================
+RTL and unit bench        ``eco/ring-reply/1-rtl.patch`` and ``2-benches.patch``, shared with
+                          release 1.1.2
+documents                 ``eco/ring-reply/2.2.2/3-documents.patch``
+ECO stage and flow        ``eco/ring-reply/2.2.2/4-flow.patch``: the change file
+                          ``flow/eco2_change.txt``, the clock-target check in ``flow/measure.tcl``
+                          and its calls, the plan's list of cells an earlier change used; ``make
+                          r222-gds``, ``make r222-change-picture``
+abstract and models       ``views/2.2.2/``, and the integration notes (Power of release 2.2.2)
+sign-off configurations   ``signoff/attock_pic_137m_eco3.toml`` with release 2.2's locked limits,
+                          ``signoff/r222_design.toml``, ``signoff/r222_handoff.toml`` and
+                          ``signoff/r222_faults.toml``, and the density variant
+                          ``signoff/attock_pic_137m_eco3_density.toml``
+========================  ==========================================================================
+
+Open items
+----------
+
+* The change's three gates sit 170 to 174 um from the ring node's registers, in the nearest island
+  with two free NAND2 and a NOR2, so the change adds 509 um of Metal3 and 382 um of Metal4 on the
+  40 ns ring clock.
+* The cone comparison of the patched RTL synthesized against release 2.2.1's netlist finds the 43
+  ring-node registers that read ``reply_start`` and 12 structural-only differences elsewhere
+  (lanes' phase, capture position, one shaping bit, one pass register); sign-off's ``equiv`` of the
+  routed netlist against the patched RTL passes.
+* As for release 2.2.1: TM2.c is the density variant's pending row, the fill's coupling is bounded
+  only, the long scan link of chain 0, the project's own eqcheck of a metal-only change's routed
+  netlist, the 11 stage-budget buses, ATPG, the at-speed capture view, the two mutant survivors
+  and ``scan_out`` outside sign-off's RTL equivalence.
+
+Release 1.1.2
+=============
+
+Release 1.1.2 is the 117.96 MHz macro with the same mend of the ring node as release 2.2.2, on
+release 1.1's sources. Release 1.0 has no spare cells, so it is laid out anew: release 1.0's flow
+runs on a copy of release 1.1's sources with the ring patches (``make r112-NAME``). It keeps
+release 1.0's die of 2,129.48 x 1,064.74 um and its pins, so its abstract has release 1.1's
+geometry and it drops into release 1.1.1's place in the row. Its scan chains end on registers
+with a reset, as release 2.0's do, so ``scan_out`` is known from reset on the routed netlist too,
+and its final stage holds the clock tree to its targets (the plan's 0.25 ns clock slew at the
+macro pins for this flow). Release 1.1's clearing writes are synthesized with the rest, so the
+clear path is timed by sign-off's slack like any other path. The documents carry the same six
+corrections as release 2.2.2's. The figures come from run 30.
+
+Changes from release 1.1.1
+--------------------------
+
+==================================  ===============================  ===============================
+item                                release 1.1.1                    release 1.1.2
+==================================  ===============================  ===============================
+read frame of 4 to 6 bytes with 1   the answer runs into the next    the frame leaves as it came,
+to 3 idle cycles after it           frame                            HOP updated
+layout                              ECO on release 1.0's             laid out anew, release 1.0's
+                                                                     die and pins
+cells after synthesis, placed       27,885 + 1,064 ECO cells,        28,790, 34,791
+                                    35,015
+setup func, slow / typ / fast       +0.661 ns (slow)                 +1.023 / +2.899 / +3.284 ns
+hold func, slow / typ / fast        +0.163 / - / +0.055 ns           +0.194 / +0.117 / +0.045 ns
+setup / hold shift, slow / fast     +1.817 / +0.082 ns               +2.054 / +0.051 ns
+clk insertion, spread (final        -                                1.378, 0.466 ns (limits 2.7,
+stage, slow)                                                         0.6)
+workload power                      20.73 mW                         20.55 mW
+idle power                          4.2%                             4.0% (0.826 of 20.847 mW)
+flops behind clock gates            92.2%                            92.2%
+static IR drop                      0.104%                           0.110% (1.32 mV)
+models against the netlist          +70 / +47 / +31 ps               +71 / +47 / +31 ps
+views                               ``views/1.1/`` and ``1.1.1/``    ``views/1.1.2/``
+sign-off configuration              ``attock_pic_eco1``              ``attock_pic_r112``
+==================================  ===============================  ===============================
+
+Contents
+--------
+
+========================  ==========================================================================
+item                      where
+========================  ==========================================================================
+RTL and unit bench        ``eco/ring-reply/1-rtl.patch`` and ``2-benches.patch``
+documents                 ``eco/ring-reply/1.1.2/3-documents.patch``
+flow                      ``eco/ring-reply/1.1.2/4-flow.patch``: the fixed die, the chain ends, the
+                          clock-target check and the hand-off scripts' notes section and geometry
+                          comparison of release 2.0's copy; ``make r112-gds``
+abstract and models       ``views/1.1.2/``, and the integration notes (Power of release 1.1.2)
+sign-off configuration    ``signoff/attock_pic_r112.toml`` with release 1.0's locked limits,
+                          ``signoff/r112_handoff.toml`` and ``signoff/r112_faults.toml``
+========================  ==========================================================================
+
+Open items
+----------
+
+* The row's ring setup at the slow corner agrees between models and netlists within 90 ps against
+  the 100 ps limit (release 1.1: within the limit too).
+* Release 1.1's engineering change and its checks (``make eco1-gds``, ``eco1-signoff``) are no
+  longer part of ``make ci`` or ``make signoff``; they last ran in the release run at commit
+  7c0ad15 (run 29), where release 1.1.1 failed one fault that could not run.
+* As for release 1.1.1: ATPG, the at-speed capture view and the mutants that only unit benches
+  reach.
+
 Release 2.2.1
 =============
 

@@ -31,7 +31,9 @@ tape-out base with spare islands and fill, through its whole sign-off and its de
 and run 27, the release run of all five releases, rebuilt every layout from an empty build folder.
 Run 28 took release 2.2.1, a metal-only change of release 2.2 on spare cells, through its ECO
 stage, whole sign-off and density variant, and run 29, the release run of all six releases, rebuilt
-every layout from an empty build folder.
+every layout from an empty build folder. Run 30 laid out release 1.1.2 anew and made release 2.2.2
+as a metal-only change of release 2.2.1, and recorded both sign-offs; its row gives release
+1.1.2's figures (release 2.2.2's equal run 28's).
 
 ===  =======  =======  =========  ========  ========  =========  ========  ===  ===============  =====  ================================
 run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  cell area (um2)  util.  record
@@ -65,6 +67,7 @@ run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  
 27   0d2285f  5        release    +0.067    0         +0.048     0 edges   0    571,776          57.4%  `27-release-2.2.rst`_
 28   0635b69  5        sign-off   +0.067    0         +0.048     --        0    571,776          57.4%  `28-r221-record.rst`_
 29   7c0ad15  5        release    +0.067    0         +0.048     --        0    571,776          57.4%  `29-release-2.2.1.rst`_
+30   4d9dcfe  5        sign-off   +1.023    0         +0.045     0 edges   0    557,151          59.2%  `30-ring-reply-record.rst`_
 ===  =======  =======  =========  ========  ========  =========  ========  ===  ===============  =====  ================================
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
@@ -96,3 +99,4 @@ run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  
 .. _27-release-2.2.rst: 27-release-2.2.rst
 .. _28-r221-record.rst: 28-r221-record.rst
 .. _29-release-2.2.1.rst: 29-release-2.2.1.rst
+.. _30-ring-reply-record.rst: 30-ring-reply-record.rst

@@ -122,6 +122,81 @@ attock_pic_137m_eco2,synth_cells,30469
 attock_pic_137m_eco2,timed_endpoints,20621
 attock_pic_137m_eco2,window_cycles_per_pass,2063.33
 attock_pic_137m_eco2,wire_length_um,1.65748e+06
+attock_pic_137m_eco2_density,bench_beats_compared,6144
+attock_pic_137m_eco2_density,bench_frames_checked,33
+attock_pic_137m_eco2_density,bench_idle_end_ns,220007
+attock_pic_137m_eco2_density,bench_idle_start_ns,202569
+attock_pic_137m_eco2_density,bench_lanes,5
+attock_pic_137m_eco2_density,bench_load_end_ns,199034
+attock_pic_137m_eco2_density,bench_load_start_ns,154057
+attock_pic_137m_eco2_density,bench_window_cycles,6190
+attock_pic_137m_eco2_density,bench_window_passes,3
+attock_pic_137m_eco2_density,bench_windows_checked,3
+attock_pic_137m_eco2_density,cell_area_um2,571776
+attock_pic_137m_eco2_density,core_area_um2,2.32189e+06
+attock_pic_137m_eco2_density,die_area_um2,2.36131e+06
+attock_pic_137m_eco2_density,energy_per_cycle_pj,162.88
+attock_pic_137m_eco2_density,excepted_endpoints,421
+attock_pic_137m_eco2_density,exceptions,15
+attock_pic_137m_eco2_density,hold_slack_ns,0.048191
+attock_pic_137m_eco2_density,max_delays_ns,30.532
+attock_pic_137m_eco2_density,period_ns,7.266
+attock_pic_137m_eco2_density,power_mw,22.4167
+attock_pic_137m_eco2_density,setup_slack_ns,0.066538
+attock_pic_137m_eco2_density,synth_cells,30469
+attock_pic_137m_eco2_density,timed_endpoints,20621
+attock_pic_137m_eco2_density,window_cycles_per_pass,2063.33
+attock_pic_137m_eco2_density,wire_length_um,1.65748e+06
+attock_pic_137m_eco3,bench_beats_compared,6144
+attock_pic_137m_eco3,bench_frames_checked,33
+attock_pic_137m_eco3,bench_idle_end_ns,220007
+attock_pic_137m_eco3,bench_idle_start_ns,202569
+attock_pic_137m_eco3,bench_lanes,5
+attock_pic_137m_eco3,bench_load_end_ns,199034
+attock_pic_137m_eco3,bench_load_start_ns,154057
+attock_pic_137m_eco3,bench_window_cycles,6190
+attock_pic_137m_eco3,bench_window_passes,3
+attock_pic_137m_eco3,bench_windows_checked,3
+attock_pic_137m_eco3,cell_area_um2,571776
+attock_pic_137m_eco3,core_area_um2,2.32189e+06
+attock_pic_137m_eco3,die_area_um2,2.36131e+06
+attock_pic_137m_eco3,energy_per_cycle_pj,162.882
+attock_pic_137m_eco3,excepted_endpoints,421
+attock_pic_137m_eco3,exceptions,15
+attock_pic_137m_eco3,hold_slack_ns,0.048188
+attock_pic_137m_eco3,max_delays_ns,30.532
+attock_pic_137m_eco3,period_ns,7.266
+attock_pic_137m_eco3,power_mw,22.417
+attock_pic_137m_eco3,setup_slack_ns,0.066546
+attock_pic_137m_eco3,synth_cells,30042
+attock_pic_137m_eco3,timed_endpoints,20621
+attock_pic_137m_eco3,window_cycles_per_pass,2063.33
+attock_pic_137m_eco3,wire_length_um,1.65831e+06
+attock_pic_137m_eco3_density,bench_beats_compared,6144
+attock_pic_137m_eco3_density,bench_frames_checked,33
+attock_pic_137m_eco3_density,bench_idle_end_ns,220007
+attock_pic_137m_eco3_density,bench_idle_start_ns,202569
+attock_pic_137m_eco3_density,bench_lanes,5
+attock_pic_137m_eco3_density,bench_load_end_ns,199034
+attock_pic_137m_eco3_density,bench_load_start_ns,154057
+attock_pic_137m_eco3_density,bench_window_cycles,6190
+attock_pic_137m_eco3_density,bench_window_passes,3
+attock_pic_137m_eco3_density,bench_windows_checked,3
+attock_pic_137m_eco3_density,cell_area_um2,571776
+attock_pic_137m_eco3_density,core_area_um2,2.32189e+06
+attock_pic_137m_eco3_density,die_area_um2,2.36131e+06
+attock_pic_137m_eco3_density,energy_per_cycle_pj,162.882
+attock_pic_137m_eco3_density,excepted_endpoints,421
+attock_pic_137m_eco3_density,exceptions,15
+attock_pic_137m_eco3_density,hold_slack_ns,0.048188
+attock_pic_137m_eco3_density,max_delays_ns,30.532
+attock_pic_137m_eco3_density,period_ns,7.266
+attock_pic_137m_eco3_density,power_mw,22.417
+attock_pic_137m_eco3_density,setup_slack_ns,0.066546
+attock_pic_137m_eco3_density,synth_cells,30042
+attock_pic_137m_eco3_density,timed_endpoints,20621
+attock_pic_137m_eco3_density,window_cycles_per_pass,2063.33
+attock_pic_137m_eco3_density,wire_length_um,1.65831e+06
 attock_pic_137m_lp,bench_beats_compared,6144
 attock_pic_137m_lp,bench_frames_checked,33
 attock_pic_137m_lp,bench_idle_end_ns,220007
@@ -171,3 +246,27 @@ attock_pic_eco1,synth_cells,28654
 attock_pic_eco1,timed_endpoints,20101
 attock_pic_eco1,window_cycles_per_pass,2063.33
 attock_pic_eco1,wire_length_um,1.7045e+06
+attock_pic_r112,bench_beats_compared,6144
+attock_pic_r112,bench_frames_checked,33
+attock_pic_r112,bench_idle_end_ns,253238
+attock_pic_r112,bench_idle_start_ns,232891
+attock_pic_r112,bench_lanes,5
+attock_pic_r112,bench_load_end_ns,228995
+attock_pic_r112,bench_load_start_ns,176516
+attock_pic_r112,bench_window_cycles,6190
+attock_pic_r112,bench_window_passes,3
+attock_pic_r112,bench_windows_checked,3
+attock_pic_r112,cell_area_um2,557151
+attock_pic_r112,core_area_um2,2.22694e+06
+attock_pic_r112,die_area_um2,2.26734e+06
+attock_pic_r112,excepted_endpoints,417
+attock_pic_r112,exceptions,15
+attock_pic_r112,hold_slack_ns,0.044654
+attock_pic_r112,max_delays_ns,32.954
+attock_pic_r112,period_ns,8.477
+attock_pic_r112,power_mw,20.549
+attock_pic_r112,setup_slack_ns,1.0226
+attock_pic_r112,synth_cells,28790
+attock_pic_r112,timed_endpoints,20101
+attock_pic_r112,window_cycles_per_pass,2063.33
+attock_pic_r112,wire_length_um,1.64981e+06
