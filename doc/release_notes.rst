@@ -79,7 +79,7 @@ Open items
   (lanes' phase, capture position, one shaping bit, one pass register); sign-off's ``equiv`` of the
   routed netlist against the patched RTL passes.
 * As for release 2.2.1: TM2.c is the density variant's pending row, the fill's coupling is bounded
-  only, the long scan link of chain 0, the project's own eqcheck of a metal-only change's routed
+  only, the long scan link of chain 0, the project's own equivalence check of a metal-only change's routed
   netlist, the 11 stage-budget buses, ATPG, the at-speed capture view, the two mutant survivors
   and ``scan_out`` outside sign-off's RTL equivalence.
 
@@ -164,7 +164,7 @@ Metal2 to Metal4 and Via1 to Via3, and the fill of Metal1 to Metal4 made again. 
 release 2.2's place in the row with the same die, pins and abstract geometry.
 
 It builds from its own copy of release 2.2's sources with the patches of ``eco/eco2-start-level``
-(``make r221-tree``). Its layout is an ECO stage on release 2.2's routed database, in three laypnr
+(``make r221-tree``). Its layout is an ECO stage on release 2.2's routed database, in three layout
 steps, which routes the change's nets in a scratch layout where every other wire is held (the
 change's section of the integration notes, and run 28's record). Releases 1.0 to 2.2 and their
 sources, views and layouts are unchanged. The figures come from run 28
@@ -224,7 +224,7 @@ Open items
   so its held layers are Via4 and up. The mask list shows Metal1 unchanged in the GDS.
 * The scan link of chain 0 runs 359 um to the island and back, since chain 0's nearest flop is
   that far. Shift setup fell by 1.0 ns at the typical corner, with +2.26 ns left at 25 MHz.
-* The project's own equivalence check (eqcheck) of the routed netlist did not decide within its
+* The project's own equivalence check of the routed netlist did not decide within its
   budget, so sign-off's ``equiv`` of the routed netlist against the patched RTL synthesized is the
   only proof of it.
 * Island ``spare_08`` has no flop, NOR2, AND2 or OR2 left, and the reach of the free OR2 cells is

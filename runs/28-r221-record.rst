@@ -67,13 +67,13 @@ the busy input (``NOR2(start_taken, busy)``) and ``ignored_start`` through ``NOR
 take_window)``. The clock leaf of ``win_start_q`` had eight sinks, so the flops joined its sibling
 leaf, which clocks ``s_axis_tready`` and ``tvalid_q``.
 
-Routing took three tries. laypnr's own router, given the change's nets on Metal2 to Metal4, routed
+Routing took three tries. The layout tool's own router, given the change's nets on Metal2 to Metal4, routed
 every net with Metal5 wire anew (2,919 nets in one try, the change's four such nets in another),
 kept Metal5 only when given no layer limit and then tapped the new branches onto Metal5 with Via4,
 and an obstruction on Metal5 moved the via pads of hundreds of other nets. The stage now routes the
 change's 21 nets in a scratch DEF in which every other net's wire is fixed special wire. Nets that
 only gain pins keep their wire there as a net of its own and get a branch from a tap on their
-Metal2 to Metal4 wire. Python splices the routes back into the edited DEF, and laypnr reads and
+Metal2 to Metal4 wire. Python splices the routes back into the edited DEF, and the layout tool reads and
 checks it::
 
     eco2_wires: 21 nets with new wiring of 21 in the change
@@ -147,7 +147,7 @@ to 0.555 ns, and the ``u_sum[1]`` lead up to 0.448 ns with fill on the clock tre
 Not done
 --------
 
-The project's own equivalence check (eqcheck) of the routed netlist with the patched RTL ran out of
+The project's own equivalence check of the routed netlist with the patched RTL ran out of
 its 1,800 s budget (844 registers without a partner, the renamed spare flops among them). It was
 taken off release 2.2.1's own checks, so sign-off's ``equiv`` (the routed netlist against the
 patched RTL synthesized, with renamed registers matched) is the only proof of the routed netlist.

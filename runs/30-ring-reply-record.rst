@@ -123,6 +123,6 @@ every other density rule passes.
 Unchecked here
 --------------
 
-The project's own eqcheck of release 2.2.2's routed netlist was not run (release 2.2.1's did not
+The project's own equivalence check of release 2.2.2's routed netlist was not run (release 2.2.1's did not
 decide within its budget, run 28). Power by unit against release 2.2.1 (``make r222-power-units``)
 was not run.
