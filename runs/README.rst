@@ -33,7 +33,8 @@ Run 28 took release 2.2.1, a metal-only change of release 2.2 on spare cells, th
 stage, whole sign-off and density variant, and run 29, the release run of all six releases, rebuilt
 every layout from an empty build folder. Run 30 laid out release 1.1.2 anew and made release 2.2.2
 as a metal-only change of release 2.2.1, and recorded both sign-offs; its row gives release
-1.1.2's figures (release 2.2.2's equal run 28's).
+1.1.2's figures (release 2.2.2's equal run 28's). Run 31, the release run of releases 1.1.2 and
+2.2.2, rebuilt every layout from an empty build folder.
 
 ===  =======  =======  =========  ========  ========  =========  ========  ===  ===============  =====  ================================
 run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  cell area (um2)  util.  record
@@ -68,6 +69,7 @@ run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  
 28   0635b69  5        sign-off   +0.067    0         +0.048     --        0    571,776          57.4%  `28-r221-record.rst`_
 29   7c0ad15  5        release    +0.067    0         +0.048     --        0    571,776          57.4%  `29-release-2.2.1.rst`_
 30   4d9dcfe  5        sign-off   +1.023    0         +0.045     0 edges   0    557,151          59.2%  `30-ring-reply-record.rst`_
+31   b2f31fa  5        release    +1.023    0         +0.045     0 edges   0    557,151          59.2%  `31-release-1.1.2-2.2.2.rst`_
 ===  =======  =======  =========  ========  ========  =========  ========  ===  ===============  =====  ================================
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
@@ -100,3 +102,4 @@ run  commit   LANES    stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  
 .. _28-r221-record.rst: 28-r221-record.rst
 .. _29-release-2.2.1.rst: 29-release-2.2.1.rst
 .. _30-ring-reply-record.rst: 30-ring-reply-record.rst
+.. _31-release-1.1.2-2.2.2.rst: 31-release-1.1.2-2.2.2.rst
